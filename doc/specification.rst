@@ -1,0 +1,422 @@
+Pilchard-DPL specification
+==========================
+
+Pilchard-DPL is the panel power limiter on the main panel's pipe of an OLED
+display processor. Every frame it measures the current and the mean luminance
+of each 64 x 64 pixel tile, solves in vertical blank for a per-tile attenuation
+and one global scale that bring the panel under its current budget, and applies
+both to the next frame. Pixels stream through at one pixel per clock with no
+back-pressure, and the pixel path has a fixed latency of exactly 16 ``clk``
+cycles.
+
+The panel is 2960 x 1848 active in a 3200 x 2000 frame at 165 Hz, which gives
+the 1.056 GHz pixel clock. The tile grid is 47 x 29 (1,363 tiles). The last
+column is 16 pixels wide and the last row 56 lines tall.
+
+This document gives every number and rule that verification needs. The ports
+and the register map are in the interface document (``doc/interface.rst``).
+Arithmetic is unsigned fixed point. Unless a step says otherwise, a right
+shift by ``n`` rounds half up (``(v + 2^(n-1)) >> n``) and a result that does
+not fit its field saturates to the field's maximum.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+.. code-block:: text
+
+   pix_in --> degamma --> (align) --> x gain --> regamma --> dither --> pix_out
+                 |                      ^
+                 v                      |
+              current --> accumulator   gain <-- attenuation banks X/Y
+                              |                       ^
+                              v                       |
+                        power map SRAMs --> solver ---+
+
+Each frame runs through three phases:
+
+* During active lines the pixel path converts every pixel, the current
+  estimator and the accumulator build the frame's power map, and the gain
+  unit reads the attenuations of the last solve.
+* A programmable number of lines after the last active line, the solver runs
+  32 passes over the map and writes a new set of attenuations and a new
+  global scale.
+* At the programmable deadline line the gain unit takes the solver's result
+  for the next frame and prefetches the attenuations of the first line.
+
+Frame timing
+------------
+
+The stream carries ``pix_in_line_start`` on pixel 0 of every line of the
+frame, blank lines included, so line starts continue through vertical blank.
+``pix_in_frame_start`` is asserted together with ``pix_in_line_start`` on
+pixel 0 of active line 0. Data enable is high on the pixels of the active
+window and low elsewhere.
+
+We count the position of each pixel from these two signals. The column ``x``
+is 0 on a line start and increments on every clock cycle (it saturates at
+4095). The line ``y`` is 0 on a frame start and increments on every other
+line start (it saturates at 2047). The active window is ``x < WIDTH`` and
+``y < HEIGHT``, with ``WIDTH`` and ``HEIGHT`` the committed register values.
+The accumulator and the gain prefetch follow the window, not data enable, so a
+stream larger than the registers never reaches the SRAMs.
+
+The frame's size error status bit is set when data enable is high outside the
+window, or low inside it on a line ``y < HEIGHT``. Pixels outside the window
+are still converted, with the gain of the nearest edge tile (see `Gain`_).
+
+The horizontal blank must be at least 32 cycles, and the vertical blank must
+hold the deadline line. Both hold for the panel timing with a wide margin
+(240 cycles and 152 lines).
+
+Configuration commit
+~~~~~~~~~~~~~~~~~~~~
+
+Registers are written in the ``aclk`` domain. The values that the core uses
+(enable, size, solve lines, budget, weights, floor, bound, relax) are copied
+into ``clk``-domain shadows on the frame start, and the first pixel of the
+frame is processed with the new values. The block therefore never changes
+mode or size mid-frame. A software solve start also copies the solver's
+values (size, budget, floor, bound, relax) when it is accepted, so that a
+solve can be run with no video.
+
+Tables are not shadowed. A table write is accepted only while its reader is
+idle (see the interface document), so a curve never changes mid-frame.
+
+Tile grid
+~~~~~~~~~
+
+``WIDTH`` is a multiple of 16 from 64 to 2960 and ``HEIGHT`` is from 1 to
+1848. The grid has ``COLS = ceil(WIDTH / 64)`` columns and
+``ROWS = ceil(HEIGHT / 64)`` rows. The last column is
+``TW = WIDTH - 64 * (COLS - 1)`` pixels wide (16, 32, 48 or 64) and the last
+row ``TH = HEIGHT - 64 * (ROWS - 1)`` lines tall (1 to 64). Every other tile
+is 64 x 64.
+
+Tile slots are numbered ``s = 48 * row + column``. Column 47 never holds a
+tile, so a tile row is exactly 12 words of four slots and no word spans two
+rows. Word ``w = s / 4`` holds slots ``4w`` to ``4w + 3`` in its lanes 0 to 3
+(lane ``j`` is bits ``32j + 31`` to ``32j`` of a power word and
+``16j + 15`` to ``16j`` of an attenuation word). Word ``w`` lives in the SRAM
+of parity ``w mod 2`` at address ``w / 2``. A slot whose row is at least
+``ROWS`` or whose column is at least ``COLS`` is a padding slot.
+
+Pixel path
+----------
+
+The pixel path has 16 register stages from input port to output port. A
+pixel on ``pix_in_*`` in cycle ``n`` appears on ``pix_out_*`` in cycle
+``n + 16``. The sync signals and data enable travel in the same 16-stage
+shift register. ``pix_out_data`` is zero whenever ``pix_out_de`` is low.
+
+=======  =====================================  ========================================
+Stage    Pixel path                             Gain path
+=======  =====================================  ========================================
+1        Input register                         Position counters
+2 to 3   Degamma knot select                    Tile, fraction, select of attenuations
+4 to 5   Degamma interpolation                  Two horizontal blends
+6 to 9   Alignment                              Vertical blend, times global scale
+10 to 11 Times gain
+12 to 14 Regamma knot select and interpolation
+15       Dither add and truncate
+16       Output register
+=======  =====================================  ========================================
+
+Each subpixel (R in bits 29 to 20, G in 19 to 10, B in 9 to 0) runs through
+its own degamma, multiply, regamma and dither with its own tables.
+
+Degamma
+~~~~~~~
+
+Each channel has a table ``D[0..32]`` of 14-bit knots. Knot ``k`` belongs to
+code ``32k`` (knot 32 to code 1024). For a 10-bit code ``c`` with
+``k = c[9:5]`` and ``f = c[4:0]``::
+
+   lin = (D[k] * (32 - f) + D[k+1] * f + 16) >> 5
+
+``lin`` is 14 bits (knots above 16383 cannot be written).
+
+Gain multiply
+~~~~~~~~~~~~~
+
+The gain ``G`` is Q1.15 (32768 is unity, at most 32768)::
+
+   lin_g = (lin * G + 16384) >> 15
+
+Regamma
+~~~~~~~
+
+Regamma segments halve in width toward black, four to an octave, with one
+linear segment at the bottom. There are 33 segments and 34 knots per channel,
+``R[0..33]``, each a 12-bit code.
+
+=============  ===========================  ===================  ==============
+Segment        Linear range                 Width                Knot position
+=============  ===========================  ===================  ==============
+0              0 to 63                      64                   0
+1 to 4         64 to 127                    16                   64, 80, 96, 112
+5 to 8         128 to 255                   32                   128 ... 224
+...            octave ``[2^j, 2^(j+1))``    ``2^(j-2)``
+29 to 32       8192 to 16383                2048                 8192 ... 14336
+(knot 33)                                                        16384
+=============  ===========================  ===================  ==============
+
+For a 14-bit value ``x``: if ``x < 64`` then segment ``s = 0`` and the 8-bit
+fraction is ``f8 = x[5:0] << 2``. Otherwise ``j`` is the index of the leading
+one (6 to 13), ``q = x[j-1:j-2]``, ``s = 1 + 4 * (j - 6) + q``, and the
+offset in the segment ``o = x mod 2^(j-2)`` gives ``f8 = o << (10 - j)`` for
+``j <= 10`` and ``f8 = o >> (j - 10)`` for ``j > 10``. Then::
+
+   code12 = (R[s] * (256 - f8) + R[s+1] * f8 + 128) >> 8
+
+Even segments in linear light would put codes 0 to 211 on the first segment
+and crush every dark area (design review finding DR-1). With this index rule
+the round trip of every 10-bit code through an sRGB-like degamma and its
+inverse regamma, at unity gain, is within one code.
+
+Dither
+~~~~~~
+
+The output code is::
+
+   out10 = min(1023, (code12 + d) >> 2)
+
+with ``d`` the subpixel's 2-bit dither value and no rounding constant, since
+the dither replaces it. A black subpixel (``code12 = 0``) stays 0 for every
+dither value.
+
+The dither generator is a one-dimensional null-boundary hybrid rule 90/150
+cellular automaton of ``N = 64`` cells, built as in *Path-mapped
+two-dimensional cellular automaton pseudorandom number generation*, Sections
+2.1 and 2.3 (we use the one-dimensional automaton of that construction, with
+open boundaries). Cell ``i`` updates as::
+
+   c'[i] = c[i-1] ^ c[i+1] ^ (RULE[i] & c[i])      (c[-1] = c[64] = 0)
+
+``RULE = 0x5555555555555583`` (bit ``i`` is 1 for rule 150 at cell ``i``).
+It is the first vector, counting up from the balanced vector
+``0x5555555555555555``, whose characteristic polynomial is primitive, so the
+automaton has period ``2^64 - 1`` over all nonzero states. The generator
+script ``scripts/dither_rule.tcl`` finds the vector, proves primitivity and
+measures the zero-lag correlation of the three streams. Its output
+(``rtl/pdl_dither_pkg.sv``) is committed beside it.
+
+=========  ==========================
+Subpixel   ``d`` (bit 1, bit 0)
+=========  ==========================
+R          ``c[37]``, ``c[5]``
+G          ``c[48]``, ``c[16]``
+B          ``c[59]``, ``c[27]``
+=========  ==========================
+
+A pixel at the dither stage with data enable high takes ``d`` from the
+current state, and the automaton then steps once. It does not step on pixels
+with data enable low. The automaton loads the 64-bit seed
+``{SEED_HI, SEED_LO}`` at a ``clk`` reset and when software writes
+``SEED_HI``. An all-zero seed is a fixed point, so it is replaced by
+``0x9E3779B97F4A7C15``.
+
+Bypass
+~~~~~~
+
+While the committed mode is bypass (``CONTROL.ENABLE`` clear), pixels pass
+unchanged with the same 16-cycle latency, the accumulator and the gain
+prefetch are idle, and no automatic solve starts. The dither automaton still
+steps.
+
+Current estimator and accumulator
+---------------------------------
+
+Per pixel, from the three degamma outputs ``r``, ``g``, ``b``::
+
+   current = (WR * r + WG * g + WB * b + 128) >> 8          16 bits
+   luma    = min(16383, (KR * r + KG * g + KB * b + 128) >> 8)
+
+with the 8-bit weights of ``CURRENT_WEIGHTS`` and ``LUMA_WEIGHTS``. A pixel
+counts toward its tile only if it lies in the window and has data enable;
+otherwise it adds zero.
+
+The accumulator sums each 64-pixel segment of a line into a segment sum and
+adds it to the tile row's partial sums, which are held in the power SRAMs at
+addresses 192 to 203. Tile column ``c`` uses pair index ``q = c >> 1``,
+SRAM parity ``q mod 2``, address ``192 + (q >> 1)``, and the low 64 bits for
+even ``c`` or the high 64 bits for odd ``c``. Each 64-bit partial sum holds
+the current sum in bits 63 to 32 and the luma sum in bits 31 to 0. The first
+line of a tile row starts from zero instead of the stored sum.
+
+On the last line of a tile row (``y mod 64 = 63`` or ``y = HEIGHT - 1``) the
+accumulator forms the tile's 32-bit record from the sums ``CS`` (current) and
+``LS`` (luma) of the tile's ``tw x th`` pixels::
+
+   C20  = min(2^20 - 1, (CS + 128) >> 8)
+   S18  = (LS + 128) >> 8
+   P    = (S18 * RECIP(tw) + 512) >> 10
+   L12  = min(4095, (P * RECIP(th) + 32768) >> 16)
+   record = {C20, L12}           C20 in bits 31 to 12
+
+with ``RECIP(n) = floor((65536 + floor(n / 2)) / n)`` for ``n`` from 1 to 64.
+For a full tile ``RECIP(64) = 1024`` and ``L12`` is the tile's mean luma
+divided by 4. Partial edge tiles are normalized to their own pixel count, so
+their mean luminance is comparable with a full tile's, while their current is
+their true total.
+
+Records are written four to a word. Slots of the word beyond the last column
+(``c >= COLS``, column 47 included) are written as zero. A word is written
+once its last real tile is done. Words of slots beyond ``COLS`` are not
+written, and neither are rows beyond ``ROWS``.
+
+Solver
+------
+
+The solve starts at the ``SOLVE_LINE``-th line start after the frame's last
+active line (the line start of line ``HEIGHT + SOLVE_LINE - 1``) when the
+committed mode is enabled. It must end by the ``DEADLINE_LINE``-th line start
+after the last active line. Software can also start a solve while the
+committed mode is bypass (``SOLVE_START``). The solve covers rows 0 to
+``ROWS - 1``, 12 words a row.
+
+A solve is 32 passes. Each pass reads every word of the map and of the
+current attenuation bank, and writes the other bank. At the end of a pass the
+pipeline drains, the adder tree gives the pass's total, and a sequential
+divider forms the new global scale before the next pass starts. A completed
+pass makes its bank and scale the result and sets the attenuation-valid flag.
+
+Per tile, with ``a`` the previous attenuation and ``s`` the previous pass's
+scale (both Q1.15), ``C20`` and ``L12`` from the record, and the registers
+``FLOOR`` (Q1.15), ``ERROR_BOUND`` (Q1.15) and ``RELAX`` (Q0.16)::
+
+   k, f  = L12[11:7], L12[6:0]
+   tau   = (T[k] * (128 - f) + T[k+1] * f + 64) >> 7       contrast tolerance, Q3.13
+   e     = 32768 - s
+   down  = ((((a * e + 16384) >> 15) * tau) + 4096) >> 13
+   up    = ((32768 - a) * RELAX + 32768) >> 16
+   raw   = a + up - down                                    signed
+   bound = 32768 - min(32768, (ERROR_BOUND * tau + 4096) >> 13)
+   low   = max(min(FLOOR, 32768), bound)
+   a'    = min(32768, max(low, raw))
+   p     = (a' * C20 + 16384) >> 15
+
+``T[0..32]`` is the contrast-sensitivity table (16-bit knots, knot ``k`` at
+``L12 = 128k``). A tile with a large tolerance takes more attenuation per
+pass. The floor limits the attenuation of any tile, and the bound keeps the
+weighted error ``(1 - a') / tau`` within ``ERROR_BOUND``. A padding slot
+takes ``C20 = 0`` and writes ``a' = 32768``.
+
+The adder tree sums ``p`` over all slots into a 40-bit total ``T``. The new
+scale is::
+
+   s' = 32768                        if T = 0 or BUDGET >= T
+   s' = floor(BUDGET * 32768 / T)    otherwise
+
+The divider truncates so that the scaled total never exceeds the budget.
+
+While the attenuation-valid flag is clear, pass 1 takes ``a = 32768`` for
+every tile and ``s = 32768`` instead of reading the bank, so the result never
+depends on what the SRAMs held. With the flag set, pass 1 reads the result
+bank and takes the result scale. The flag is cleared by a ``clk`` reset and
+when a frame start commits ``ENABLE`` from 0 to 1.
+
+If the deadline line, or as a backstop the next frame start, arrives before
+the solve ends, the solve is aborted and the overrun status bit is set. The
+result then stays with the last completed pass, of this solve or of an
+earlier one. ``SOLVE_CYCLES`` counts the cycles from the start to the end or
+abort.
+
+=======  ===============  ===============  =======================
+LANES    Words per cycle  Cycles per pass  Full-size solve, cycles
+=======  ===============  ===============  =======================
+2        1/2              696              about 23,600
+4        1                348              about 12,400
+8        2                174              about 6,800
+=======  ===============  ===============  =======================
+
+Gain
+----
+
+The gain unit blends the attenuations of the four tiles whose centres are
+nearest to the pixel. Tile centres lie at ``64t + 32``. For the pixel
+position ``x``::
+
+   x < 32:   tx0 = tx1 = 0, fx = 0
+   x >= 32:  tx0 = (x - 32) >> 6, tx1 = tx0 + 1, fx = (x - 32) mod 64
+
+and ``ty0``, ``ty1``, ``fy`` alike from ``y``. The indices are then clamped
+to ``COLS - 1`` and ``ROWS - 1``, so the edge tile repeats on all four sides
+and a pixel outside the window takes the gain of the nearest edge tile::
+
+   h0 = (A[ty0][tx0] * (64 - fx) + A[ty0][tx1] * fx + 32) >> 6
+   h1 = (A[ty1][tx0] * (64 - fx) + A[ty1][tx1] * fx + 32) >> 6
+   v  = (h0 * (64 - fy) + h1 * fy + 32) >> 6
+   G  = (v * S + 16384) >> 15
+
+``A`` is the result bank and ``S`` the result scale, both taken at the
+deadline line. If the attenuation-valid flag was clear at the deadline line,
+or no deadline line came since the last frame start, or the committed mode
+is bypass, the frame uses ``G = 32768``.
+
+The gain unit holds the attenuations of two tile rows and three tile columns
+around the pixel. It fetches the next column once per 64-pixel segment, the
+first columns of the next line after the last pixel of each line, and those
+of line 0 at the deadline line, so it never needs an SRAM in the first cycles
+of a line.
+
+Memories
+--------
+
+=====================  ===============  ===========================================
+Instance               Macro            Contents
+=====================  ===============  ===========================================
+``u_power_even``       fakeram_256x128  Power map, even words (addresses 0 to 173),
+``u_power_odd``                         partial sums (addresses 192 to 203)
+``u_atten_x_even``     fakeram_256x64   Attenuation bank X, four 16-bit values
+``u_atten_x_odd``                       a word
+``u_atten_y_even``     fakeram_256x64   Attenuation bank Y
+``u_atten_y_odd``
+=====================  ===============  ===========================================
+
+The SRAMs have one port and no write mask. Their clients are separated in
+time, and each port has a fixed-priority multiplexer: the solver first, then
+the accumulator (power SRAMs) and the gain prefetch (attenuation SRAMs), then
+debug access. The solver runs only in vertical blank or in bypass, the
+accumulator and the prefetch only during active lines of an enabled frame, and
+debug access only in bypass with no solve running, so no request ever loses
+arbitration. Every SRAM read is registered once at the SRAM before it is used.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
+is asserted asynchronously and released through a two-flop synchronizer in its
+own domain. Every reset inside the block is synchronous. Only control state is
+reset; tables and data registers are not.
+
+A reset of the ``clk`` domain alone blanks the output until the next frame
+start, clears the attenuation-valid flag (unity gain until a solve
+completes), aborts any solve, returns the shadows to the register defaults
+until the next frame start, and reloads the dither seed. A reset of the
+``aclk`` domain alone returns the registers to their defaults, which the core
+commits at the next frame start. The tables keep their contents through either
+reset.
+
+While either domain is in reset the AXI port holds its ready signals low. A
+transfer already accepted whose ``clk``-side part meets a ``clk`` reset
+completes with SLVERR.
+
+Clock domains
+-------------
+
+``clk`` (946.9 ps) and ``aclk`` (1,893.8 ps) are synchronous and edge-aligned.
+Paths between them are single-cycle paths at the ``clk`` period, so the
+``aclk`` tree is balanced to the ``clk`` tree's insertion delay.
+
+Because ``aclk`` samples on every second ``clk`` edge, the ``clk`` domain
+takes ``aclk``'s phase from a toggle flop in the ``aclk`` domain. The ``clk``
+cycle in which the toggle differs from its ``clk``-sampled copy is the first
+half of an ``aclk`` cycle. An ``aclk`` strobe (a solve start, a seed write, a
+table or debug access) acts in the ``clk`` domain only in a first half, so it
+acts exactly once. An event from ``clk`` to ``aclk`` (a status bit, read data)
+is held until the end of the next second half, where ``aclk`` samples it
+exactly once.
