@@ -3,8 +3,8 @@ Pilchard-DPL interface
 
 The block has a pixel stream in and out on the ``clk`` domain, an AXI4-Lite
 slave and a level interrupt on the ``aclk`` domain, and eight scan chains.
-Numbers and rules of the function itself are in the specification
-(``doc/specification.rst``).
+Numbers and rules of the function itself are in the Pilchard-DPL
+specification.
 
 Ports
 -----
@@ -68,14 +68,16 @@ Offset  Name                Access  Reset           Contents
 ======  ==================  ======  ==============  ================================================
 0x000   ``ID``              RO      0x50444C01      Block identifier
 0x004   ``CONTROL``         RW      0               Bit 0 ``ENABLE``: 1 limits, 0 is bypass
-0x008   ``STATUS``          RW1C    0               Events and state, below
+0x008   ``STATUS``          RW1C    0x400           Events and state, below
 0x00C   ``IRQ_ENABLE``      RW      0               Bits 3 to 0 enable the events of ``STATUS``
 0x010   ``ACTIVE_WIDTH``    RW      2960            Bits 11 to 0, see below
 0x014   ``ACTIVE_HEIGHT``   RW      1848            Bits 10 to 0, see below
 0x018   ``SOLVE_LINE``      RW      1               Bits 7 to 0, line starts after the last active
-                                                    line at which the solve starts (0 reads as 1)
+                                                    line at which the solve starts (a write of 0
+                                                    stores 1)
 0x01C   ``DEADLINE_LINE``   RW      17              Bits 7 to 0, line starts after the last active
-                                                    line at which an unfinished solve aborts
+                                                    line at which an unfinished solve aborts (a
+                                                    write of 0 stores 1)
 0x020   ``BUDGET``          RW      0xFFFFFFFF      Current budget, units of the record's ``C20``
 0x024   ``CURRENT_WEIGHTS`` RW      0x00404040      ``WB`` 23:16, ``WG`` 15:8, ``WR`` 7:0
 0x028   ``LUMA_WEIGHTS``    RW      0x0013B736      ``KB`` 23:16, ``KG`` 15:8, ``KR`` 7:0
@@ -85,7 +87,8 @@ Offset  Name                Access  Reset           Contents
 0x038   ``SEED_LO``         RW      0               Dither seed, bits 31 to 0
 0x03C   ``SEED_HI``         RW      0               Dither seed, bits 63 to 32; a write loads the
                                                     automaton
-0x040   ``SOLVE_START``     WO      --              Writing bit 0 as 1 requests a software solve
+0x040   ``SOLVE_START``     WO      --              Writing bit 0 as 1 requests a software solve;
+                                                    reads return zero
 0x044   ``SCALE``           RO      32768           Global scale of the result, Q1.15
 0x048   ``SOLVE_CYCLES``    RO      0               ``clk`` cycles of the last solve
 0x04C   ``FRAME_COUNT``     RO      0               Frame starts since the ``clk`` reset
@@ -102,14 +105,21 @@ Offset  Name                Access  Reset           Contents
 ======  ==================  ======  ==============  ================================================
 
 Unused bits read as zero. Tables have no reset value and keep their contents
-through either reset, so software loads them after power-up.
+through either reset, so software loads them after power-up. ``SCALE``,
+``SOLVE_CYCLES``, ``FRAME_COUNT`` and the read-only bits of ``STATUS`` show
+``clk``-domain state and are reset by ``rst_n`` alone.
+
+Accesses to the tables, the debug windows, ``SOLVE_START`` and ``SEED_HI``
+have a ``clk``-domain part. Every other register completes in the ``aclk``
+domain. A write to ``SEED_HI`` loads the automaton whatever its ``WSTRB``.
 
 Size registers
 ~~~~~~~~~~~~~~
 
 A write to ``ACTIVE_WIDTH`` rounds the value down to a multiple of 16 and
 clamps it to the range 64 to 2960. A write to ``ACTIVE_HEIGHT`` clamps the
-value to the range 1 to 1848. The registers read back the clamped value, so
+value to the range 1 to 1848. The clamp applies to the whole 32-bit value
+after merging ``WSTRB``, so a write of 4096 to ``ACTIVE_WIDTH`` gives 2960. The registers read back the clamped value, so
 they are never larger than the panel.
 
 Status and interrupt
@@ -126,6 +136,7 @@ Bit    Name              Meaning
 9      ``ATTEN_VALID``   Read only: the attenuation-valid flag
 10     ``BYPASS``        Read only: the committed mode is bypass
 11     ``VBLANK``        Read only: the stream is past the last active line of the frame
+12     ``RESULT_BANK``   Read only: the bank holding the result, 0 for X and 1 for Y
 =====  ================  =================================================================
 
 Bits 3 to 0 are cleared by writing 1. When a write of 1 and a new event meet in
@@ -147,9 +158,9 @@ starts. A write with bit 0 clear does nothing and gets OKAY.
 Tables
 ~~~~~~
 
-A table write is accepted only while its reader is idle: while the committed
-mode is bypass, or while the stream is in vertical blank and no solve is
-running. Otherwise it gets SLVERR and the table keeps its value. Table reads
+A table write is accepted only while its reader is idle: while no solve is
+running and either the committed mode is bypass or the stream is in vertical
+blank. Otherwise it gets SLVERR and the table keeps its value. Table reads
 are always accepted. The write takes effect in the ``clk`` domain in one
 cycle, so a pixel or a pass sees either the whole old entry or the whole new
 one. Software that rewrites a whole curve in vertical blank must finish before
@@ -173,7 +184,8 @@ solve is running. Otherwise it gets SLVERR and the SRAM is not touched. A
 debug write reads the SRAM word, replaces the lane (with ``WSTRB``) and writes
 the word back. While a debug access is in flight, a software solve start gets
 SLVERR, and a frame start that would commit ``ENABLE`` from 0 to 1 keeps the
-block in bypass for that frame, so the access always completes.
+block in bypass for that frame, so the access always completes. The same
+holds for a software solve in progress.
 
 Requests that meet
 ------------------
@@ -201,5 +213,6 @@ Either reset asserted                                   ``AWREADY``, ``WREADY`` 
 AXI strobe against the ``aclk`` phase                   Every ``aclk`` strobe acts exactly once in the
                                                         ``clk`` domain
 Stream larger than the registers                        Window only reaches the SRAMs; ``SIZE_ERROR``
-Read and write to one register, same cycle              The read returns the old value
+Read and write arriving in the same cycle               Served one after the other, the read first
+Table write accepted just before a frame start          Applied before the frame's first pixel
 ======================================================  ============================================

@@ -14,7 +14,7 @@ the 1.056 GHz pixel clock. The tile grid is 47 x 29 (1,363 tiles). The last
 column is 16 pixels wide and the last row 56 lines tall.
 
 This document gives every number and rule that verification needs. The ports
-and the register map are in the interface document (``doc/interface.rst``).
+and the register map are in the Pilchard-DPL interface document.
 Arithmetic is unsigned fixed point. Unless a step says otherwise, a right
 shift by ``n`` rounds half up (``(v + 2^(n-1)) >> n``) and a result that does
 not fit its field saturates to the field's maximum.
@@ -58,8 +58,8 @@ window and low elsewhere.
 
 We count the position of each pixel from these two signals. The column ``x``
 is 0 on a line start and increments on every clock cycle (it saturates at
-4095). The line ``y`` is 0 on a frame start and increments on every other
-line start (it saturates at 2047). The active window is ``x < WIDTH`` and
+4095). The line ``y`` is 0 on a frame start and increments on each line start that
+is not a frame start (it saturates at 2047). The active window is ``x < WIDTH`` and
 ``y < HEIGHT``, with ``WIDTH`` and ``HEIGHT`` the committed register values.
 The accumulator and the gain prefetch follow the window, not data enable, so a
 stream larger than the registers never reaches the SRAMs.
@@ -68,9 +68,11 @@ The frame's size error status bit is set when data enable is high outside the
 window, or low inside it on a line ``y < HEIGHT``. Pixels outside the window
 are still converted, with the gain of the nearest edge tile (see `Gain`_).
 
-The horizontal blank must be at least 32 cycles, and the vertical blank must
-hold the deadline line. Both hold for the panel timing with a wide margin
-(240 cycles and 152 lines).
+Every line must last at least ``WIDTH + 32`` cycles from line start to line
+start, and every frame at least ``HEIGHT + DEADLINE_LINE`` lines. Both hold for
+the panel timing with a wide margin (240 cycles and 152 lines of blank). A
+stream that breaks either rule gives undefined pixels and map for that frame,
+and the block recovers at the next frame start.
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
@@ -79,9 +81,12 @@ Registers are written in the ``aclk`` domain. The values that the core uses
 (enable, size, solve lines, budget, weights, floor, bound, relax) are copied
 into ``clk``-domain shadows on the frame start, and the first pixel of the
 frame is processed with the new values. The block therefore never changes
-mode or size mid-frame. A software solve start also copies the solver's
-values (size, budget, floor, bound, relax) when it is accepted, so that a
-solve can be run with no video.
+mode or size mid-frame. A frame start that would commit ``ENABLE`` from 0 to
+1 while a software solve runs or a debug access is in flight keeps the block
+in bypass for that frame. A software solve start copies the solver's values
+(size, budget, floor, bound, relax) from the registers into the solver's own
+copy when it is accepted, so that a solve can be run with no video. The
+committed window of the current frame is not changed by it.
 
 Tables are not shadowed. A table write is accepted only while its reader is
 idle (see the interface document), so a curve never changes mid-frame.
@@ -173,9 +178,13 @@ offset in the segment ``o = x mod 2^(j-2)`` gives ``f8 = o << (10 - j)`` for
    code12 = (R[s] * (256 - f8) + R[s+1] * f8 + 128) >> 8
 
 Even segments in linear light would put codes 0 to 211 on the first segment
-and crush every dark area (design review finding DR-1). With this index rule
-the round trip of every 10-bit code through an sRGB-like degamma and its
-inverse regamma, at unity gain, is within one code.
+and crush every dark area (design review finding DR-1). With this index rule,
+an sRGB-like degamma (linear toe) and a regamma whose knots are fitted by
+least squares to its inverse over all 1,024 codes, the round trip of every
+10-bit code at unity gain is within one code for every dither value. The
+project's test curves are built that way. A pure power-law curve with no
+linear toe is not held to this, because its darkest codes share the bottom
+segment.
 
 Dither
 ~~~~~~
@@ -217,15 +226,17 @@ current state, and the automaton then steps once. It does not step on pixels
 with data enable low. The automaton loads the 64-bit seed
 ``{SEED_HI, SEED_LO}`` at a ``clk`` reset and when software writes
 ``SEED_HI``. An all-zero seed is a fixed point, so it is replaced by
-``0x9E3779B97F4A7C15``.
+``0x9E3779B97F4A7C15``. The pixel that first uses a written seed depends on
+the write's timing against the stream, so software that needs a reproducible
+sequence writes the seed while no pixel with data enable is in the pipe.
 
 Bypass
 ~~~~~~
 
 While the committed mode is bypass (``CONTROL.ENABLE`` clear), pixels pass
-unchanged with the same 16-cycle latency, the accumulator and the gain
-prefetch are idle, and no automatic solve starts. The dither automaton still
-steps.
+unchanged with the same 16-cycle latency (data is still zero while data
+enable is low), the accumulator and the gain prefetch are idle, and no
+automatic solve starts. The dither automaton still steps.
 
 Current estimator and accumulator
 ---------------------------------
@@ -271,12 +282,13 @@ written, and neither are rows beyond ``ROWS``.
 Solver
 ------
 
-The solve starts at the ``SOLVE_LINE``-th line start after the frame's last
-active line (the line start of line ``HEIGHT + SOLVE_LINE - 1``) when the
-committed mode is enabled. It must end by the ``DEADLINE_LINE``-th line start
-after the last active line. Software can also start a solve while the
-committed mode is bypass (``SOLVE_START``). The solve covers rows 0 to
-``ROWS - 1``, 12 words a row.
+The automatic solve starts at the ``SOLVE_LINE``-th line start after the
+frame's last active line (the line start of line ``HEIGHT + SOLVE_LINE - 1``)
+when the committed mode is enabled and ``DEADLINE_LINE`` is larger than
+``SOLVE_LINE``. It must end by the ``DEADLINE_LINE``-th line start after the
+last active line. Software can also start a solve while the committed mode is
+bypass (``SOLVE_START``). A start while a solve runs is ignored. The solve
+covers rows 0 to ``ROWS - 1``, 12 words a row.
 
 A solve is 32 passes. Each pass reads every word of the map and of the
 current attenuation bank, and writes the other bank. At the end of a pass the
@@ -316,14 +328,18 @@ The divider truncates so that the scaled total never exceeds the budget.
 While the attenuation-valid flag is clear, pass 1 takes ``a = 32768`` for
 every tile and ``s = 32768`` instead of reading the bank, so the result never
 depends on what the SRAMs held. With the flag set, pass 1 reads the result
-bank and takes the result scale. The flag is cleared by a ``clk`` reset and
-when a frame start commits ``ENABLE`` from 0 to 1.
+bank and takes the result scale, so a software solve starts warm when the
+flag is set. The flag is cleared by a ``clk`` reset and when a frame start
+commits ``ENABLE`` from 0 to 1. After a ``clk`` reset the result bank is X and
+the result scale 32768.
 
 If the deadline line, or as a backstop the next frame start, arrives before
-the solve ends, the solve is aborted and the overrun status bit is set. The
-result then stays with the last completed pass, of this solve or of an
-earlier one. ``SOLVE_CYCLES`` counts the cycles from the start to the end or
-abort.
+an automatic solve ends, the solve is aborted and the overrun status bit is
+set. A software solve is never aborted by the stream. A ``clk`` reset aborts
+any solve without setting the overrun bit. The result then stays with the
+last completed pass, of this solve or of an earlier one. ``SOLVE_CYCLES``
+gives the number of cycles during which the last solve was busy. It is
+updated when that solve ends or is aborted and holds its value otherwise.
 
 =======  ===============  ===============  =======================
 LANES    Words per cycle  Cycles per pass  Full-size solve, cycles
@@ -353,9 +369,10 @@ and a pixel outside the window takes the gain of the nearest edge tile::
    G  = (v * S + 16384) >> 15
 
 ``A`` is the result bank and ``S`` the result scale, both taken at the
-deadline line. If the attenuation-valid flag was clear at the deadline line,
-or no deadline line came since the last frame start, or the committed mode
-is bypass, the frame uses ``G = 32768``.
+deadline line before the frame. A frame uses them only if, at that deadline
+line, the committed mode was enabled and the attenuation-valid flag was set,
+and the frame itself is enabled. Otherwise, and when no deadline line came
+since the last frame start, the frame uses ``G = 32768``.
 
 The gain unit holds the attenuations of two tile rows and three tile columns
 around the pixel. It fetches the next column once per 64-pixel segment, the
@@ -380,10 +397,12 @@ Instance               Macro            Contents
 The SRAMs have one port and no write mask. Their clients are separated in
 time, and each port has a fixed-priority multiplexer: the solver first, then
 the accumulator (power SRAMs) and the gain prefetch (attenuation SRAMs), then
-debug access. The solver runs only in vertical blank or in bypass, the
-accumulator and the prefetch only during active lines of an enabled frame, and
-debug access only in bypass with no solve running, so no request ever loses
-arbitration. Every SRAM read is registered once at the SRAM before it is used.
+debug access. The automatic solver runs only in vertical blank and the
+software solve only in bypass. The accumulator runs only during active lines
+of an enabled frame, and the prefetch during active lines, horizontal blank
+and at the deadline line of an enabled frame, after the solve has ended or
+been aborted. Debug access runs only in bypass with no solve running. No
+request therefore ever loses arbitration. Every SRAM read is registered once at the SRAM before it is used.
 
 Resets
 ------
@@ -391,7 +410,14 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
 is asserted asynchronously and released through a two-flop synchronizer in its
 own domain. Every reset inside the block is synchronous. Only control state is
-reset; tables and data registers are not.
+reset, and tables and data registers are not. Each clock gate's enable is
+ORed with its domain's synchronized reset, so gated flops see clock edges
+while reset is asserted.
+
+The outputs are low at most 4 ``clk`` cycles after ``rst_n`` falls. The
+stream is ignored for up to 4 ``clk`` cycles after ``rst_n`` rises, so the
+first frame start must come later than that to be seen. The AXI ready signals
+rise at most 4 ``aclk`` cycles after both resets are released.
 
 A reset of the ``clk`` domain alone blanks the output until the next frame
 start, clears the attenuation-valid flag (unity gain until a solve

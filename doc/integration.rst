@@ -1,0 +1,258 @@
+Pilchard-DPL integration notes
+==============================
+
+Pilchard-DPL sits on the main panel's pixel stream. It takes one 30-bit RGB
+pixel per ``clk`` cycle with no back-pressure and returns it exactly 16 cycles
+later, whether it is limiting or in bypass, with data enable and the two start
+signals delayed to match. Software sets it up over a 32-bit AXI4-Lite slave on
+``aclk``, and the block raises one level interrupt. These notes cover what the chip around the
+block must provide. The behaviour is given in the Pilchard-DPL specification,
+and the ports and registers in the Pilchard-DPL interface.
+
+Display pipe
+------------
+
+The block has no timing generator of its own. It counts the pixel position
+from the two start signals and finds the active window from the size
+registers, so the stream must follow these rules.
+
+==========================  ==============================================================
+Item                        Rule
+==========================  ==============================================================
+``pix_in_line_start``       On pixel 0 of every line of the frame, vertical blank included
+``pix_in_frame_start``      With the line start on pixel 0 of active line 0, which is the
+                            first active pixel of the frame
+``pix_in_de``               High on the pixels of the active window and low elsewhere
+Line length                 At least ``ACTIVE_WIDTH`` + 32 cycles from line start to line
+                            start (horizontal blank of 32 cycles or more)
+Frame length                At least ``ACTIVE_HEIGHT`` + ``DEADLINE_LINE`` lines, so the
+                            deadline line comes before the next frame start
+==========================  ==============================================================
+
+The panel timing of 3200 x 2000 total for 2960 x 1848 active leaves 240 cycles
+of horizontal blank and 152 lines of vertical blank, so both limits hold with a
+wide margin.
+
+The line starts in vertical blank matter because the solve is started and
+stopped by counting them after the last active line. A pipe that stops its
+line starts in blank would never start a solve, and the limiter would stay at
+unity gain. A pipe that marks the frame start at vertical sync would shift the
+window against the picture by the sync and back porch lines. This rule must be
+confirmed with the display pipe. The block has no offset registers, so a pipe
+with a different convention needs them added (horizontal and vertical offset
+of the active window) or a small converter in front of the block.
+
+The solve runs from ``SOLVE_LINE`` to ``DEADLINE_LINE`` line starts after the
+last active line, and both must fall inside the part of vertical blank that
+the panel's sensing leaves free. The reset values (1 and 17) give the 16 lines
+directly after the last active line, which is 51,200 cycles. Where the panel
+senses in those lines, software moves both registers to its free lines.
+
+A stream larger than the size registers is tolerated. Only the window reaches
+the SRAMs, pixels outside it take the gain of the nearest edge tile, and the
+``SIZE_ERROR`` status bit is set. The output data is zero whenever
+``pix_out_de`` is low, and after a ``clk`` reset the output stays blank until
+the next frame start.
+
+Clocks
+------
+
+==========  ==========  ================  =================  =================================
+Port        Frequency   Period (func)     Period (shift)     Contents
+==========  ==========  ================  =================  =================================
+``clk``     1.056 GHz   946.9 ps          5.0 ns             Pixel path, solver, SRAMs
+``aclk``    528 MHz     1,893.8 ps        5.0 ns             AXI slave, registers, interrupt
+==========  ==========  ================  =================  =================================
+
+The two clocks must be synchronous and edge-aligned, with ``aclk`` at half the
+frequency of ``clk`` from the same source. Paths between them are timed as
+single-cycle paths at the ``clk`` period and pass no synchronizer. Inside the
+block the ``aclk`` tree is balanced to the insertion delay of the ``clk``
+tree. The parent's clock tree must also balance the two clock pins of the
+block, because any skew between them adds to every crossing path. The
+block's constraints carry an uncertainty of 28 ps for setup and 8 ps for hold,
+and the insertion delay of each clock will come from the routed run's clock
+tree report. The block has no asynchronous clock.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both
+are active low, asserted asynchronously and released synchronously through a
+two-flop synchronizer in their own domain. The parent may assert either at any
+time, alone or together, and release them in any order. Their paths are bounded
+by ``set_max_delay`` in the block's constraints.
+
+=============  ==========================================================================
+Reset alone    Effect
+=============  ==========================================================================
+``rst_n``      Blanks the output until the next frame start. Aborts any solve and clears
+               the attenuation-valid flag, so the gain is unity until a solve completes.
+               Holds the committed values at the register defaults (bypass) until the
+               next frame start, and reloads the dither seed from ``SEED_HI`` and
+               ``SEED_LO``. An AXI transfer already accepted whose ``clk``-side part
+               meets the reset completes with SLVERR.
+``aresetn``    Returns every register to its default, which the core commits at the
+               next frame start, so the mode never changes in mid-frame. A transfer in
+               flight is lost.
+=============  ==========================================================================
+
+The tables and the SRAMs keep their contents through either reset. The tables
+hold no defined value after power-up, so software loads them before it enables
+the block. While either domain is in reset, the AXI port holds ``AWREADY``,
+``WREADY`` and ``ARREADY`` low.
+
+AXI4-Lite master
+----------------
+
+The slave has 16-bit byte addresses, 32-bit data and ``WSTRB``, and no
+protection signals. It takes one read and one write at a time and holds its
+ready signals low until it can take the next, so a master that issues one
+transfer at a time is fine. The port is timed with 1,000 ps each way on
+``aclk`` at the south edge.
+
+The master must be reset together with ``aresetn``. An ``aclk`` reset loses a
+transfer in flight and leaves the port idle with ready low, so a master that
+kept waiting for the response would hang.
+
+SLVERR is a normal answer and software must check it. It is returned for a
+table write while the table's reader is busy, for a debug access or a
+``SOLVE_START`` outside bypass or during a solve, for a ``SOLVE_START`` during
+a debug access, and for a transfer that a ``clk`` reset cut short. An address
+outside the map gets DECERR.
+
+Software
+--------
+
+After reset the block is in bypass and passes pixels unchanged. Bring-up then
+goes as follows:
+
+1. Load the tables while still in bypass: ``DEGAMMA_R``, ``DEGAMMA_G`` and
+   ``DEGAMMA_B`` (33 knots each), ``REGAMMA_R``, ``REGAMMA_G`` and
+   ``REGAMMA_B`` (34 knots each) and ``CSF`` (33 knots).
+2. Set ``ACTIVE_WIDTH`` and ``ACTIVE_HEIGHT`` if the window is not the full
+   panel, then ``BUDGET``, the weights, ``FLOOR``, ``ERROR_BOUND``, ``RELAX``,
+   ``SOLVE_LINE`` and ``DEADLINE_LINE``.
+3. Write ``SEED_LO`` and then ``SEED_HI``, whose write loads the dither
+   automaton.
+4. Set ``IRQ_ENABLE``, then write 1 to ``CONTROL.ENABLE``. The next frame start
+   commits it, and ``STATUS.BYPASS`` falls.
+
+The first enabled frame is converted at unity gain while its power map is
+measured. The solve in its vertical blank gives the attenuations of the second
+frame, so the limit acts from the second enabled frame on. The enable commit
+clears the attenuation-valid flag, so a result solved by software in bypass is
+never applied to the video. If a debug access is in flight at the frame start,
+the enable is committed one frame later.
+
+Register values are committed at the next frame start. A budget written during
+frame n is therefore solved in the vertical blank of frame n + 1 and reaches
+the pixels of frame n + 2.
+
+The tables are not shadowed. While the block is enabled they can be rewritten
+only in vertical blank outside a solve. ``SOLVE_DONE`` or ``OVERRUN`` marks the
+end of the solve, and a whole curve must be written before the next frame
+start, or one frame is converted with a mix of old and new entries. A write at
+any other time gets SLVERR and leaves the table unchanged. Going through bypass
+is the other way to change a curve.
+
+The debug windows and ``SOLVE_START`` serve bring-up and test, and work only in
+bypass.
+
+Interrupt
+---------
+
+``frame_irq`` is a level, high while any bit of ``STATUS[3:0] &
+IRQ_ENABLE[3:0]`` is set. It is driven by a register on ``aclk`` and timed with
+1,000 ps on the south edge, so the interrupt controller can sample it on
+``aclk`` directly.
+
+=====  ================  ===============================================================
+Bit    Event             Use
+=====  ================  ===============================================================
+0      ``FRAME``         Every frame start, exactly once per frame
+1      ``SOLVE_DONE``    The solve has completed, and tables can be written until the
+                         next frame start
+2      ``OVERRUN``       The solve did not finish by the deadline line. The next frame
+                         uses the last completed pass, and the solve window needs to
+                         be longer
+3      ``SIZE_ERROR``    The stream's data-enable extent differs from the size registers
+=====  ================  ===============================================================
+
+A bit is cleared by writing 1 to it. An event that meets the clear in the same
+``aclk`` cycle keeps the bit set, so no event is lost.
+
+Scan
+----
+
+The block has full scan with 8 chains, and its scan ports are on the north
+edge.
+
+=======  ========  =======================================
+Chain    Clock     Ports
+=======  ========  =======================================
+0        ``aclk``  ``scan_in[0]``, ``scan_out[0]``
+1 to 7   ``clk``   ``scan_in[7:1]``, ``scan_out[7:1]``
+=======  ========  =======================================
+
+Chains 1 to 7 are balanced. No chain crosses clocks, so there are no lockup
+latches. ``scan_en`` high selects shift and holds every clock gate open. Shift
+runs at 200 MHz on both clocks, with 2.0 ns budgets each way on the scan ports.
+``scan_en`` must be held low in functional operation. The chain lengths will be
+given by the scan insertion report. The six SRAM macros have no test logic of
+their own, and the debug windows reach every word of them in bypass.
+
+Floorplan and power
+-------------------
+
+The outline is a rectangle twice as wide as tall. Its size is set from the
+first synthesis (about 224 x 112 um with 4 solver lanes, 248 x 124 um with 8),
+and the LEF gives the final size and pin positions.
+
+==========  ==================================================================
+Edge        Pins
+==========  ==================================================================
+West        ``pix_in_*``
+East        ``pix_out_*``, below the corner keep-out
+South       AXI4-Lite, ``frame_irq``, clocks and resets
+North       Scan, west of the SRAMs
+==========  ==================================================================
+
+A 24 x 24 um keep-out at the north-east corner is left for the SoC's process
+monitor. It holds no cells and no routing on M1 to M7.
+
+Signals route on M1 to M7. M8 and M9 carry only power, and the block's power
+pins are its M9 straps, which the parent's grid must reach. The block's own
+limit is a static IR drop of 3% per rail from those pins to its cells, taking
+each 256x64 SRAM at 3 mW and each 256x128 at 5 mW. The drop of
+the parent's grid down to the M9 pins comes on top of that, because drops add,
+so the chip's IR budget must be shared out and the parent level must keep its
+own share. The block's power on the sustained workload and its drop will come
+from sign-off's power and ir checks on the routed block.
+
+The block stays powered in always-on display, so its leakage counts in
+standby. The Vt census and the TT leakage before and after leakage recovery
+will come from the Vt report of the routed run.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed database.
+
+===============  ===============================================================
+View             Contents
+===============  ===============================================================
+GDS              Layout of the routed block
+LEF              Outline, pins, obstructions on M1 to M7 and the M9 power pins
+Liberty          Timing models of the routed block at SS, TT and FF
+Netlist          Routed Verilog netlist, with scan, clock tree and Vt recovery
+SPEF             Parasitics extracted from the routed layout
+SDC              Constraints of the ``func`` and ``shift`` modes
+===============  ===============================================================
+
+The SRAMs are ``fakeram_256x64`` and ``fakeram_256x128`` macros, whose models
+come in one typical view only. Every figure that rests on them is an estimate:
+timing through the SRAMs at SS and FF, their power and leakage, and therefore
+the block's power, IR drop and standby leakage. The macros sit behind the
+wrappers ``pdl_sram_256x64`` and ``pdl_sram_256x128``, which is where
+production memories would replace them.
