@@ -15,9 +15,10 @@ column is 16 pixels wide and the last row 56 lines tall.
 
 This document gives every number and rule that verification needs. The ports
 and the register map are in the Pilchard-DPL interface document.
-Arithmetic is unsigned fixed point. Unless a step says otherwise, a right
-shift by ``n`` rounds half up (``(v + 2^(n-1)) >> n``) and a result that does
-not fit its field saturates to the field's maximum.
+Arithmetic is unsigned fixed point. Rounding is half up, and every rounding
+constant is written out in the formulas below (``(v + 2^(n-1)) >> n``), so a
+shift written without one truncates. A result that does not fit its field
+saturates to the field's maximum.
 
 .. contents::
    :local:
@@ -121,13 +122,14 @@ shift register. ``pix_out_data`` is zero whenever ``pix_out_de`` is low.
 Stage    Pixel path                             Gain path
 =======  =====================================  ========================================
 1        Input register                         Position counters
-2 to 3   Degamma knot select                    Tile, fraction, select of attenuations
+2 to 3   Degamma select and knot read           Tile, fraction, select of attenuations
 4 to 5   Degamma interpolation                  Two horizontal blends
 6 to 9   Alignment                              Vertical blend, times global scale
 10 to 11 Times gain
-12 to 14 Regamma knot select and interpolation
-15       Dither add and truncate
-16       Output register
+12 to 15 Regamma select, knot read and
+         interpolation
+16       Dither add and truncate, output
+         register
 =======  =====================================  ========================================
 
 Each subpixel (R in bits 29 to 20, G in 19 to 10, B in 9 to 0) runs through
@@ -223,7 +225,8 @@ B          ``c[59]``, ``c[27]``
 
 A pixel at the dither stage with data enable high takes ``d`` from the
 current state, and the automaton then steps once. It does not step on pixels
-with data enable low. The automaton loads the 64-bit seed
+with data enable low, nor on pixels blanked after a ``clk`` reset, so it steps
+exactly once for every pixel that leaves the block with ``pix_out_de`` high. The automaton loads the 64-bit seed
 ``{SEED_HI, SEED_LO}`` at a ``clk`` reset and when software writes
 ``SEED_HI``. An all-zero seed is a fixed point, so it is replaced by
 ``0x9E3779B97F4A7C15``. The pixel that first uses a written seed depends on
@@ -252,7 +255,8 @@ otherwise it adds zero.
 
 The accumulator sums each 64-pixel segment of a line into a segment sum and
 adds it to the tile row's partial sums, which are held in the power SRAMs at
-addresses 192 to 203. Tile column ``c`` uses pair index ``q = c >> 1``,
+addresses 192 to 203. The partial sums are written back on every line, the
+last line of a tile row included. Tile column ``c`` uses pair index ``q = c >> 1``,
 SRAM parity ``q mod 2``, address ``192 + (q >> 1)``, and the low 64 bits for
 even ``c`` or the high 64 bits for odd ``c``. Each 64-bit partial sum holds
 the current sum in bits 63 to 32 and the luma sum in bits 31 to 0. The first
@@ -327,7 +331,11 @@ The divider truncates so that the scaled total never exceeds the budget.
 
 While the attenuation-valid flag is clear, pass 1 takes ``a = 32768`` for
 every tile and ``s = 32768`` instead of reading the bank, so the result never
-depends on what the SRAMs held. With the flag set, pass 1 reads the result
+depends on what the SRAMs held. Pass 1 also starts this way when the solve's
+grid (``COLS`` and ``ROWS``) differs from the grid of the result, because the
+result bank holds nothing for slots outside its own grid. An attenuation above
+32768 (only a debug write can store one) is read as 32768 by the solver and by
+the gain unit. With the flag set, pass 1 reads the result
 bank and takes the result scale, so a software solve starts warm when the
 flag is set. The flag is cleared by a ``clk`` reset and when a frame start
 commits ``ENABLE`` from 0 to 1. After a ``clk`` reset the result bank is X and
@@ -410,9 +418,11 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
 is asserted asynchronously and released through a two-flop synchronizer in its
 own domain. Every reset inside the block is synchronous. Only control state is
-reset, and tables and data registers are not. Each clock gate's enable is
-ORed with its domain's synchronized reset, so gated flops see clock edges
-while reset is asserted.
+reset, and tables and data registers are not. Each clock gate in front of
+reset state has its enable ORed with its domain's synchronized reset, so the
+gated flops see clock edges while reset is asserted. The gates of the table
+knots are the exception, because the tables hold no reset state and must keep
+their contents through a reset.
 
 The outputs are low at most 4 ``clk`` cycles after ``rst_n`` falls. The
 stream is ignored for up to 4 ``clk`` cycles after ``rst_n`` rises, so the

@@ -69,51 +69,27 @@ for {set j 6} {$j <= 13} {incr j} {
 }
 lappend positions 16384
 
-set regamma {}
+set sampled {}
 foreach position $positions {
-    lappend regamma [clamp [expr {round(4096 * [linear_to_srgb [expr {$position / 16384.0}]])}] 4095]
+    lappend sampled [clamp [expr {round(4096 * [linear_to_srgb [expr {$position / 16384.0}]])}] 4095]
 }
 
-# Round trip of every code at unity gain, error in code12 units against 4 * code
+# Segment and fraction of every code after the degamma
 for {set code 0} {$code < 1024} {incr code} {
     lassign [segment_of [degamma $degamma_srgb $code]] segment fraction
     set code_segment($code) $segment
     set code_fraction($code) $fraction
-    lappend codes_in($segment) $code
 }
 
-proc trip_error {code} {
-    global regamma code_segment code_fraction
-    set s $code_segment($code)
-    set f $code_fraction($code)
-    set code12 [expr {([lindex $regamma $s] * (256 - $f) + [lindex $regamma [expr {$s + 1}]] * $f + 128) >> 8}]
-    return [expr {$code12 - 4 * $code}]
-}
-
-# Worst error and sum of squares over the codes that use knot k
-proc knot_cost {k} {
-    global codes_in
-    set worst 0
-    set squares 0
-    foreach segment [list [expr {$k - 1}] $k] {
-        if {![info exists codes_in($segment)]} {
-            continue
-        }
-        foreach code $codes_in($segment) {
-            set e [trip_error $code]
-            if {abs($e) > $worst} {
-                set worst [expr {abs($e)}]
-            }
-            incr squares [expr {$e * $e}]
-        }
-    }
-    return [list $worst $squares]
-}
-
-proc worst_error {} {
+# Round trip error in code12 units against 4 * code, at unity gain
+proc worst_error {knots} {
+    global code_segment code_fraction
     set worst 0
     for {set code 0} {$code < 1024} {incr code} {
-        set e [expr {abs([trip_error $code])}]
+        set s $code_segment($code)
+        set f $code_fraction($code)
+        set code12 [expr {([lindex $knots $s] * (256 - $f) + [lindex $knots [expr {$s + 1}]] * $f + 128) >> 8}]
+        set e [expr {abs($code12 - 4 * $code)}]
         if {$e > $worst} {
             set worst $e
         }
@@ -121,41 +97,52 @@ proc worst_error {} {
     return $worst
 }
 
-puts "regamma round trip before the fit: worst [worst_error] code12"
+puts "regamma sampled from the curve: worst [worst_error $sampled] code12"
 
-# Knot 0 stays at zero so that black stays black.
-for {set sweep 0} {$sweep < 8} {incr sweep} {
-    set changed 0
-    for {set k 1} {$k <= 33} {incr k} {
-        set original [lindex $regamma $k]
-        set best_value $original
-        set best_cost [knot_cost $k]
-        for {set delta -4} {$delta <= 4} {incr delta} {
-            set value [expr {$original + $delta}]
-            if {$delta == 0 || $value < 0 || $value > 4095} {
-                continue
-            }
-            lset regamma $k $value
-            set cost [knot_cost $k]
-            lassign $cost worst squares
-            lassign $best_cost best_worst best_squares
-            if {$worst < $best_worst || ($worst == $best_worst && $squares < $best_squares)} {
-                set best_cost $cost
-                set best_value $value
-            }
-        }
-        lset regamma $k $best_value
-        if {$best_value != $original} {
-            incr changed
-        }
+# Least squares fit of knots 1 to 33 to 4 * code over all codes. Knot 0 stays
+# at zero so that black stays black. Each code weights the two knots of its
+# segment, so the normal equations are tridiagonal: diagonal(k), upper(k)
+# between knots k and k + 1, right(k).
+for {set k 1} {$k <= 33} {incr k} {
+    set diagonal($k) 0.0
+    set upper($k) 0.0
+    set right($k) 0.0
+}
+for {set code 0} {$code < 1024} {incr code} {
+    set s $code_segment($code)
+    set high [expr {$code_fraction($code) / 256.0}]
+    set low [expr {1.0 - $high}]
+    set target [expr {4.0 * $code}]
+    if {$s >= 1} {
+        set diagonal($s) [expr {$diagonal($s) + $low * $low}]
+        set right($s) [expr {$right($s) + $low * $target}]
+        set upper($s) [expr {$upper($s) + $low * $high}]
     }
-    if {$changed == 0} {
-        break
-    }
+    set t [expr {$s + 1}]
+    set diagonal($t) [expr {$diagonal($t) + $high * $high}]
+    set right($t) [expr {$right($t) + $high * $target}]
 }
 
-set worst [worst_error]
-puts "regamma round trip after the fit: worst $worst code12"
+# Tridiagonal solve, forward sweep then back substitution
+set factor(1) [expr {$upper(1) / $diagonal(1)}]
+set partial(1) [expr {$right(1) / $diagonal(1)}]
+for {set k 2} {$k <= 33} {incr k} {
+    set pivot [expr {$diagonal($k) - $upper([expr {$k - 1}]) * $factor([expr {$k - 1}])}]
+    set factor($k) [expr {$upper($k) / $pivot}]
+    set partial($k) [expr {($right($k) - $upper([expr {$k - 1}]) * $partial([expr {$k - 1}])) / $pivot}]
+}
+set knot(33) $partial(33)
+for {set k 32} {$k >= 1} {incr k -1} {
+    set knot($k) [expr {$partial($k) - $factor($k) * $knot([expr {$k + 1}])}]
+}
+
+set regamma {0}
+for {set k 1} {$k <= 33} {incr k} {
+    lappend regamma [clamp [expr {max(0, round($knot($k)))}] 4095]
+}
+
+set worst [worst_error $regamma]
+puts "regamma fitted by least squares: worst $worst code12"
 if {$worst > 4} {
     error "round trip beyond one code"
 }
@@ -201,7 +188,7 @@ puts $file ""
 puts $file "// darker degamma (2.6 power)"
 puts $file "localparam logic \[13:0\] DEGAMMA_DARK \[0:32\] = '{\n[array_text $degamma_dark]\n};"
 puts $file ""
-puts $file "// inverse of DEGAMMA_SRGB, round trip within $worst code12 of every code"
+puts $file "// least-squares inverse of DEGAMMA_SRGB, round trip within $worst code12 of every code"
 puts $file "localparam logic \[11:0\] REGAMMA_SRGB \[0:33\] = '{\n[array_text $regamma]\n};"
 puts $file ""
 puts $file "// contrast tolerance, Q3.13"

@@ -13,8 +13,9 @@
 //               next, next_scale, total)      writes next[] for rows < ROWS only, padding slots 32768
 //   next_scale(budget, total) -> s'           unity_atten(atten) fills every slot with 32768
 //   pixel_gain(x, y, cols, rows, atten, scale) -> G
-// Arrays are indexed by tile slot (48 * row + column). For pass 1 with the attenuation-valid flag
-// clear, pass unity_atten and 32768 as the previous bank and scale.
+// Arrays are indexed by tile slot (48 * row + column). solver_tile and pixel_gain read a bank value
+// above 32768 as 32768. For a cold pass 1 (see cold_start below) pass unity_atten and 32768 as the
+// previous bank and scale.
 //
 // Class pdl_model (register, table and SRAM mirror with frame state)
 //   new()                                     both resets applied, tables and SRAMs zero
@@ -25,18 +26,24 @@
 //                                             one clk cycle at the input ports. Returns what the
 //                                             output ports carry 16 cycles later and the events.
 //   frame_start(events), line_events(events), deadline(events), accumulate(data, de, x, y),
-//   convert_pixel(data, de, G, enable), gain_at(x, y), run_solve(config)
-//                                             the steps that pixel_in runs, for direct use
+//   convert_pixel(data, de, G, enable), gain_at(x, y), run_solve(config, software = 0)
+//                                             the steps that pixel_in runs, for direct use. A
+//                                             software solve ignores solve_pass_limit.
+//   cold_start(config)                        1 when pass 1 of a solve on that grid takes unity
+//                                             (flag clear, or the grid differs from the result's)
 //   map_record(slot), atten_value(bank, slot), set_map_record(), set_atten_value(), read_map(),
 //   read_bank(bank, atten)                    SRAM contents by slot (bank 0 X, 1 Y)
 //   testbench-owned fields: solve_running and debug_in_flight (for access acceptance), and
 //   solve_pass_limit (passes a solve completes before its abort, 32 when there is no overrun)
-//   results: result_bank, result_scale, atten_valid, passes_done, pass_scale[1..32], pass_total[1..32]
+//   results: result_bank, result_scale, result_cols, result_rows (grid of the result), atten_valid,
+//   passes_done, pass_scale[1..32], pass_total[1..32]
 //
-// pixel_in converts a pixel, and steps the automaton, when the pixel enters. A seed write or a
-// mode change is therefore mirrored at the cycle its first affected pixel enters. A solve runs at
-// once when it starts (trigger line or SOLVE_START), so results are compared after the device
-// reports the end of its solve. SOLVE_CYCLES is not modelled and reads as zero.
+// pixel_in converts a pixel, and steps the automaton unless the output is blanked, when the pixel
+// enters. A seed write or a mode change is therefore mirrored at the cycle its first affected pixel
+// enters. A solve runs at once when it starts (trigger line or SOLVE_START), so results are
+// compared after the device reports the end of its solve. A clk reset during a software solve
+// leaves the banks with fewer passes in the device than in the model. SOLVE_CYCLES is not modelled
+// and reads as zero.
 package pdl_model_pkg;
 
   localparam longint UNITY = 32768;
@@ -104,10 +111,8 @@ package pdl_model_pkg;
     return 14'((longint'(knots[k]) * (32 - f) + longint'(knots[k + 6'd1]) * f + 16) >> 5);
   endfunction
 
-  // G above 32768 only arises from bank values above unity, which the solver never writes
   function automatic logic [13:0] apply_gain(logic [13:0] lin, logic [15:0] gain);
-    longint g = min_of(longint'(gain), UNITY);
-    return 14'(min_of((longint'(lin) * g + 16384) >> 15, 16383));
+    return 14'(min_of((longint'(lin) * longint'(gain) + 16384) >> 15, 16383));
   endfunction
 
   function automatic void regamma_segment(logic [13:0] lin, output int segment, output int fraction);
@@ -205,20 +210,18 @@ package pdl_model_pkg;
     return (longint'(csf[k]) * (128 - f) + longint'(csf[k + 6'd1]) * f + 64) >> 7;
   endfunction
 
-  // A bank value above 32768 is outside the attenuation range and is taken as it is, with
-  // signed arithmetic, so the relax term turns negative.
   function automatic void solver_tile(logic [31:0] record, logic [15:0] a, logic [15:0] s,
                                       pdl_csf_knots_t csf, logic [15:0] floor_level,
                                       logic [15:0] error_bound, logic [15:0] relax,
                                       output logic [15:0] a_next, output longint p);
     longint c20 = longint'(record[31:12]);
     longint tau = csf_tolerance(csf, record[11:0]);
-    longint previous = longint'(a);
+    longint previous = min_of(longint'(a), UNITY);
     longint e = UNITY - longint'(s);
-    longint down = ((((previous * e + 16384) >>> 15) * tau) + 4096) >>> 13;
-    longint up = ((UNITY - previous) * longint'(relax) + 32768) >>> 16;
+    longint down = ((((previous * e + 16384) >> 15) * tau) + 4096) >> 13;
+    longint up = ((UNITY - previous) * longint'(relax) + 32768) >> 16;
     longint raw = previous + up - down;
-    longint bound = UNITY - min_of(UNITY, (longint'(error_bound) * tau + 4096) >>> 13);
+    longint bound = UNITY - min_of(UNITY, (longint'(error_bound) * tau + 4096) >> 13);
     longint low = max_of(min_of(longint'(floor_level), UNITY), bound);
     longint result = min_of(UNITY, max_of(low, raw));
     a_next = 16'(result);
@@ -277,6 +280,10 @@ package pdl_model_pkg;
     if (t1 > tiles - 1) t1 = tiles - 1;
   endfunction
 
+  function automatic longint atten_read(pdl_atten_t atten, int row, int column);
+    return min_of(longint'(atten[48 * row + column]), UNITY);
+  endfunction
+
   function automatic logic [15:0] pixel_gain(int x, int y, int cols, int rows, pdl_atten_t atten,
                                              logic [15:0] scale);
     int tx0;
@@ -293,10 +300,10 @@ package pdl_model_pkg;
     fx = longint'(fraction);
     gain_axis(y, rows, ty0, ty1, fraction);
     fy = longint'(fraction);
-    h0 = (longint'(atten[48 * ty0 + tx0]) * (64 - fx) + longint'(atten[48 * ty0 + tx1]) * fx + 32) >> 6;
-    h1 = (longint'(atten[48 * ty1 + tx0]) * (64 - fx) + longint'(atten[48 * ty1 + tx1]) * fx + 32) >> 6;
+    h0 = (atten_read(atten, ty0, tx0) * (64 - fx) + atten_read(atten, ty0, tx1) * fx + 32) >> 6;
+    h1 = (atten_read(atten, ty1, tx0) * (64 - fx) + atten_read(atten, ty1, tx1) * fx + 32) >> 6;
     v = (h0 * (64 - fy) + h1 * fy + 32) >> 6;
-    return 16'(min_of((v * longint'(scale) + 16384) >> 15, UNITY));
+    return 16'((v * longint'(scale) + 16384) >> 15);
   endfunction
 
   // Register offsets
@@ -382,6 +389,8 @@ package pdl_model_pkg;
     logic        atten_valid;
     logic        result_bank;
     logic [15:0] result_scale;
+    int          result_cols;
+    int          result_rows;
     logic        overrun_pending;
     logic [15:0] pass_scale [1:32];
     logic [39:0] pass_total [1:32];
@@ -497,6 +506,8 @@ package pdl_model_pkg;
       atten_valid = 0;
       result_bank = 0;
       result_scale = 16'(UNITY);
+      result_cols = 0;
+      result_rows = 0;
       overrun_pending = 0;
       passes_done = 0;
       deadline_seen = 0;
@@ -543,7 +554,7 @@ package pdl_model_pkg;
     endfunction
 
     function logic [31:0] status_value();
-      return {20'd0, vblank(), !cfg.enable, atten_valid, solve_running, 4'd0, status_events};
+      return {19'd0, result_bank, vblank(), !cfg.enable, atten_valid, solve_running, 4'd0, status_events};
     endfunction
 
     function logic irq();
@@ -551,7 +562,7 @@ package pdl_model_pkg;
     endfunction
 
     function logic table_write_allowed();
-      return !cfg.enable || (vblank() && !solve_running);
+      return !solve_running && (!cfg.enable || vblank());
     endfunction
 
     function logic debug_allowed();
@@ -606,10 +617,10 @@ package pdl_model_pkg;
         ADDR_CONTROL: control_enable = value[0];
         ADDR_STATUS: status_events &= ~(data[3:0] & {4{strb[0]}});
         ADDR_IRQ_ENABLE: irq_enable = value[3:0];
-        ADDR_ACTIVE_WIDTH: active_width = int'(max_of(64, min_of(2960, longint'(value[11:4]) * 16)));
-        ADDR_ACTIVE_HEIGHT: active_height = int'(max_of(1, min_of(1848, longint'(value[10:0]))));
+        ADDR_ACTIVE_WIDTH: active_width = int'(max_of(64, min_of(2960, longint'(value) / 16 * 16)));
+        ADDR_ACTIVE_HEIGHT: active_height = int'(max_of(1, min_of(1848, longint'(value))));
         ADDR_SOLVE_LINE: solve_line = value[7:0] == 0 ? 1 : int'(value[7:0]);
-        ADDR_DEADLINE_LINE: deadline_line = int'(value[7:0]);
+        ADDR_DEADLINE_LINE: deadline_line = value[7:0] == 0 ? 1 : int'(value[7:0]);
         ADDR_BUDGET: budget = value;
         ADDR_CURRENT_WEIGHTS: current_weights = value[23:0];
         ADDR_LUMA_WEIGHTS: luma_weights = value[23:0];
@@ -624,7 +635,7 @@ package pdl_model_pkg;
         ADDR_SOLVE_START: begin
           if (data[0] && strb[0]) begin
             if (cfg.enable || solve_running || debug_in_flight) return RESP_SLVERR;
-            void'(run_solve(register_config(0)));
+            void'(run_solve(register_config(0), 1));
           end
         end
         default: ;
@@ -718,9 +729,13 @@ package pdl_model_pkg;
 
     // Solve
 
-    // Runs min(32, solve_pass_limit) passes. Returns 1 when all 32 complete. A cut solve
-    // reports its overrun at the next deadline line or frame start.
-    function logic run_solve(pdl_model_config_t c);
+    function logic cold_start(pdl_model_config_t c);
+      return !atten_valid || c.cols != result_cols || c.rows != result_rows;
+    endfunction
+
+    // An automatic solve runs min(32, solve_pass_limit) passes and reports a cut at the next
+    // deadline line or frame start. A software solve always runs 32. Returns 1 when all 32 complete.
+    function logic run_solve(pdl_model_config_t c, bit software = 0);
       pdl_map_t records;
       pdl_atten_t previous;
       pdl_atten_t next;
@@ -728,12 +743,13 @@ package pdl_model_pkg;
       logic [15:0] previous_scale;
       logic [39:0] total;
       logic read_bank_index = result_bank;
-      int limit = solve_pass_limit < 32 ? solve_pass_limit : 32;
+      logic cold = cold_start(c);
+      int limit = software || solve_pass_limit > 32 ? 32 : solve_pass_limit;
 
       read_map(records);
       passes_done = 0;
       for (int pass = 1; pass <= limit; pass++) begin
-        if (pass == 1 && !atten_valid) begin
+        if (pass == 1 && cold) begin
           unity_atten(previous);
           previous_scale = 16'(UNITY);
         end else begin
@@ -747,6 +763,8 @@ package pdl_model_pkg;
         read_bank_index = !read_bank_index;
         result_bank = read_bank_index;
         result_scale = scale;
+        result_cols = c.cols;
+        result_rows = c.rows;
         atten_valid = 1;
         pass_scale[pass] = scale;
         pass_total[pass] = total;
@@ -772,7 +790,7 @@ package pdl_model_pkg;
         overrun_pending = 0;
       end
 
-      if (debug_in_flight && !cfg.enable) enable = 0;
+      if ((debug_in_flight || solve_running) && !cfg.enable) enable = 0;
       enable_rise = enable && !cfg.enable;
       cfg = register_config(enable);
       if (enable_rise) atten_valid = 0;
@@ -808,10 +826,10 @@ package pdl_model_pkg;
       read_bank(result_bank, latched_atten);
     endfunction
 
-    // At a line start that is not a frame start, after y has advanced
+    // At a line start that advanced y
     function void line_events(inout pdl_model_pixel_t events);
       if (!frame_valid) return;
-      if (cfg.enable && y == cfg.height + cfg.solve_line - 1) begin
+      if (cfg.enable && cfg.deadline_line > cfg.solve_line && y == cfg.height + cfg.solve_line - 1) begin
         events.solve_start = 1;
         events.solve_done = run_solve(cfg);
       end
@@ -894,8 +912,10 @@ package pdl_model_pkg;
         y = 0;
       end else if (line_start) begin
         x = 0;
-        if (y < 2047) y++;
-        line_events(result);
+        if (y < 2047) begin
+          y++;
+          line_events(result);
+        end
       end else if (x < 4095) begin
         x++;
       end
@@ -912,7 +932,7 @@ package pdl_model_pkg;
       if (cfg.enable && result.in_window) accumulate(data, de, x, y);
 
       result.gain = gain_at(x, y);
-      result.data = convert_pixel(data, de, result.gain, cfg.enable);
+      result.data = convert_pixel(data, de && !blank, result.gain, cfg.enable);
       result.blank = blank;
       result.de = de && !blank;
       if (blank) result.data = 0;

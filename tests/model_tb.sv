@@ -55,6 +55,22 @@ module model_tb;
     void'(model.write('h038, 32'h0123_4567));
     void'(model.write('h03C, 32'h89AB_CDEF));
     check(model.dither_state == 64'h89AB_CDEF_0123_4567, "SEED_HI write loads the seed");
+    void'(model.convert_pixel(30'd0, 1'b1, 16'd32768, 1'b1));
+    void'(model.write('h03C, 32'h1111_1111, 4'b0000));
+    check(model.dither_state == 64'h89AB_CDEF_0123_4567, "SEED_HI write with no strobes reloads the seed");
+  endtask
+
+  // The automaton steps only for pixels that leave with data enable
+  task automatic test_dither_blank();
+    pdl_model model = new();
+    pdl_model_pixel_t result;
+    logic [63:0] state = model.dither_state;
+    for (int x = 0; x < 40; x++) result = model.pixel_in(30'h3FF, 1'b1, x == 0, 1'b0);
+    check(model.dither_state == state && !result.de && result.data == 0,
+          "no step while the output is blanked after a clk reset");
+    for (int x = 0; x < 40; x++) result = model.pixel_in(30'h3FF, x < 30, x == 0, x == 0);
+    for (int i = 0; i < 30; i++) state = dither_step(state);
+    check(model.dither_state == state, "one step for each pixel with data enable after the frame start");
   endtask
 
   // Round trip of every code through the sRGB-like curves (DR-1)
@@ -231,6 +247,182 @@ module model_tb;
           "pure solver passes agree with the model's solve, result in the starting bank");
   endtask
 
+  function automatic void random_map(pdl_model model, int cols, int rows, int seed);
+    int state = seed;
+    for (int row = 0; row < rows; row++) begin
+      for (int column = 0; column < cols; column++) begin
+        model.set_map_record(48 * row + column, {20'($urandom(state) % (1 << 18)), 12'($urandom % 4096)});
+        state++;
+      end
+    end
+  endfunction
+
+  // Pure passes from a given start, for comparison with the model's solve
+  function automatic void reference_solve(pdl_model model, pdl_model_config_t c, int passes,
+                                          pdl_atten_t start, logic [15:0] start_scale,
+                                          output pdl_atten_t result, output logic [15:0] result_scale);
+    pdl_map_t records;
+    pdl_atten_t next;
+    logic [39:0] total;
+    model.read_map(records);
+    result = start;
+    result_scale = start_scale;
+    for (int pass = 1; pass <= passes; pass++) begin
+      next = result;
+      solver_pass(records, c.cols, c.rows, c.budget, c.floor_level, c.error_bound, c.relax,
+                  model.csf_knots, result, result_scale, next, result_scale, total);
+      result = next;
+    end
+  endfunction
+
+  function automatic int bank_differences(pdl_model model, pdl_atten_t expected, int rows);
+    int wrong = 0;
+    for (int slot = 0; slot < 48 * rows; slot++) begin
+      if (model.atten_value(model.result_bank, slot) != expected[slot]) wrong++;
+    end
+    return wrong;
+  endfunction
+
+  function automatic int atten_differences(pdl_atten_t first, pdl_atten_t second, int rows);
+    int different = 0;
+    for (int slot = 0; slot < 48 * rows; slot++) begin
+      if (first[slot] != second[slot]) different++;
+    end
+    return different;
+  endfunction
+
+  // An automatic solve cut after its first pass, so that a warm and a cold start still differ
+  function automatic void first_pass(pdl_model model, pdl_model_config_t c);
+    model.solve_pass_limit = 1;
+    void'(model.run_solve(c));
+    model.overrun_pending = 0;
+    model.solve_pass_limit = 32;
+  endfunction
+
+  // Pass 1 starts cold on a grid change and warm otherwise
+  task automatic test_solve_start();
+    pdl_model model = new();
+    pdl_model_config_t c;
+    pdl_atten_t unity;
+    pdl_atten_t warm;
+    pdl_atten_t expected;
+    pdl_atten_t other;
+    logic [15:0] warm_scale;
+    logic [15:0] expected_scale;
+    logic [15:0] other_scale;
+    load_curves(model);
+    unity_atten(unity);
+    random_map(model, 5, 3, 11);
+    void'(model.write('h010, 320));
+    void'(model.write('h014, 192));
+    void'(model.write('h020, 400000));
+
+    c = model.register_config(0);
+    check(model.cold_start(c), "first solve after reset is cold");
+    check(model.write('h040, 1) == RESP_OKAY && model.passes_done == 32, "first software solve");
+    check(model.result_cols == 5 && model.result_rows == 3, "result grid is 5 x 3");
+    reference_solve(model, c, 32, unity, 16'd32768, expected, expected_scale);
+    check(bank_differences(model, expected, 3) == 0 && model.result_scale == expected_scale, "cold solve");
+
+    model.read_bank(model.result_bank, warm);
+    warm_scale = model.result_scale;
+    check(!model.cold_start(c), "same grid starts warm");
+    first_pass(model, c);
+    reference_solve(model, c, 1, warm, warm_scale, expected, expected_scale);
+    reference_solve(model, c, 1, unity, 16'd32768, other, other_scale);
+    check(atten_differences(expected, other, 3) != 0, "warm and cold first passes differ");
+    check(bank_differences(model, expected, 3) == 0 && model.result_scale == expected_scale,
+          "warm first pass continues from the result");
+
+    model.read_bank(model.result_bank, warm);
+    warm_scale = model.result_scale;
+    void'(model.write('h010, 256));
+    c = model.register_config(0);
+    check(c.cols == 4 && model.cold_start(c), "narrower grid starts cold");
+    first_pass(model, c);
+    reference_solve(model, c, 1, unity, 16'd32768, expected, expected_scale);
+    reference_solve(model, c, 1, warm, warm_scale, other, other_scale);
+    check(atten_differences(expected, other, 3) != 0, "warm and cold first passes differ on 4 x 3");
+    check(bank_differences(model, expected, 3) == 0 && model.result_scale == expected_scale,
+          "first pass after a column change is cold");
+
+    model.read_bank(model.result_bank, warm);
+    warm_scale = model.result_scale;
+    void'(model.write('h014, 128));
+    c = model.register_config(0);
+    check(c.rows == 2 && model.cold_start(c), "shorter grid starts cold");
+    first_pass(model, c);
+    reference_solve(model, c, 1, unity, 16'd32768, expected, expected_scale);
+    reference_solve(model, c, 1, warm, warm_scale, other, other_scale);
+    check(atten_differences(expected, other, 2) != 0, "warm and cold first passes differ on 4 x 2");
+    check(bank_differences(model, expected, 2) == 0 && model.result_scale == expected_scale,
+          "first pass after a row change is cold");
+    check(!model.cold_start(c), "unchanged grid starts warm again");
+  endtask
+
+  // Attenuations above 32768 are read as 32768
+  task automatic test_min_on_read();
+    pdl_model model = new();
+    pdl_csf_knots_t csf;
+    pdl_atten_t high;
+    pdl_atten_t unity;
+    pdl_atten_t expected;
+    logic [15:0] expected_scale;
+    logic [31:0] data;
+    logic [15:0] a_high;
+    logic [15:0] a_unity;
+    longint p_high;
+    longint p_unity;
+    int wrong = 0;
+    int seed = 5;
+    load_curves(model);
+    csf = model.csf_knots;
+
+    for (int i = 0; i < 2000; i++) begin
+      logic [31:0] record = $urandom(seed);
+      logic [15:0] a = 16'(32769 + $urandom % 32767);
+      logic [15:0] s = 16'($urandom % 32769);
+      logic [15:0] relax = 16'($urandom);
+      solver_tile(record, a, s, csf, 16384, 8192, relax, a_high, p_high);
+      solver_tile(record, 16'd32768, s, csf, 16384, 8192, relax, a_unity, p_unity);
+      if (a_high != a_unity || p_high != p_unity) wrong++;
+    end
+    check(wrong == 0, "solver reads every value above 32768 as 32768");
+
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      high[slot] = slot % 3 == 0 ? 16'(32769 + slot * 17 % 32767) : 16'(20000 + slot);
+      unity[slot] = slot % 3 == 0 ? 16'd32768 : 16'(20000 + slot);
+    end
+    wrong = 0;
+    for (int i = 0; i < 2000; i++) begin
+      int x = $urandom % 4096;
+      int y = $urandom % 2048;
+      logic [15:0] scale = 16'($urandom % 32769);
+      logic [15:0] gain = pixel_gain(x, y, 47, 29, high, scale);
+      if (gain != pixel_gain(x, y, 47, 29, unity, scale) || gain > 32768) wrong++;
+    end
+    check(wrong == 0, "gain reads every value above 32768 as 32768");
+    check(pixel_gain(500, 500, 47, 29, high, 16'd32768) <= 32768, "gain stays at most unity");
+
+    // a warm first pass from a debug-written bank
+    random_map(model, 4, 2, 3);
+    void'(model.write('h010, 256));
+    void'(model.write('h014, 128));
+    void'(model.write('h020, 300000));
+    void'(model.write('h040, 1));
+    for (int slot = 0; slot < 48 * 2; slot++) begin
+      check(model.write('h8000 + 4 * slot, 32'h0000_FFFF) == RESP_OKAY, "debug write to bank X");
+      unity[slot] = 16'd32768;
+    end
+    check(model.read('h8000, data) == RESP_OKAY && data == 32'h0000_FFFF,
+          "debug read returns the stored value");
+    check(model.result_bank == 0 && !model.cold_start(model.register_config(0)), "result in bank X, warm");
+    reference_solve(model, model.register_config(0), 1, unity, model.result_scale, expected, expected_scale);
+    first_pass(model, model.register_config(0));
+    check(bank_differences(model, expected, 2) == 0 && model.result_scale == expected_scale,
+          "warm first pass takes 0xFFFF as 32768");
+  endtask
+
   // Gain indices clamp to the last column and row
   task automatic test_gain_clamp();
     pdl_model model = new();
@@ -265,12 +457,26 @@ module model_tb;
           "right edge blends rows of the last column");
   endtask
 
-  // Register clamps
+  // Register clamps and status
   task automatic test_registers();
     pdl_model model = new();
     logic [31:0] data;
+    check(model.read('h008, data) == RESP_OKAY && data == 32'h400, "STATUS resets to 0x400");
     void'(model.write('h010, 4000));
     check(model.active_width == 2960, "width clamps to 2960");
+    void'(model.write('h010, 32'h1000));
+    check(model.active_width == 2960, "width 0x1000 clamps to 2960");
+    void'(model.write('h010, 1000));
+    void'(model.write('h010, 32'h0001_0000, 4'b0100));
+    check(model.active_width == 2960, "clamp after the WSTRB merge (0x103E8 gives 2960)");
+    void'(model.write('h010, 32'h0000_0057, 4'b0001));
+    check(model.active_width == 2896, "byte 0 merged into 0xB90 gives 0xB57, rounded to 2896");
+    void'(model.write('h010, 32'h0000_0300, 4'b0010));
+    check(model.active_width == 848, "byte 1 merged into 0xB50 gives 848");
+    void'(model.write('h014, 32'h0001_0000));
+    check(model.active_height == 1848, "height 0x10000 clamps to 1848");
+    void'(model.write('h014, 32'h8000_0001));
+    check(model.active_height == 1848, "height with bit 31 clamps to 1848");
     void'(model.write('h010, 40));
     check(model.active_width == 64, "width clamps to 64");
     void'(model.write('h010, 1000));
@@ -281,6 +487,13 @@ module model_tb;
     check(model.active_height == 1848, "height clamps to 1848");
     void'(model.write('h018, 0));
     check(model.read('h018, data) == RESP_OKAY && data == 1, "SOLVE_LINE 0 reads as 1");
+    void'(model.write('h01C, 0));
+    check(model.read('h01C, data) == RESP_OKAY && data == 1, "DEADLINE_LINE 0 reads as 1");
+    void'(model.write('h01C, 32'h0000_0100));
+    check(model.read('h01C, data) == RESP_OKAY && data == 1, "DEADLINE_LINE 0x100 stores 1");
+    check(model.write('h040, 1, 4'b1110) == RESP_OKAY && model.passes_done == 0,
+          "SOLVE_START without byte 0 starts nothing");
+    check(model.read('h040, data) == RESP_OKAY && data == 0, "SOLVE_START reads zero");
     check(model.write('h000, 1) == RESP_OKAY && model.read('h000, data) == RESP_OKAY && data == 32'h50444C01,
           "ID is read only");
     check(model.read('h050, data) == RESP_DECERR && model.read('h484, data) == RESP_DECERR
@@ -333,17 +546,158 @@ module model_tb;
     check(model.power_word[0][192][63:0] == {32'(current * 384), 32'(luma * 384)}, "partial sums of column 0");
   endtask
 
+  // One frame, returning the number of solve starts and the lines of the last start and deadline
+  function automatic int run_frame(pdl_model model, int width, int height, int lines, output int solve_at,
+                                   output int deadline_at);
+    pdl_model_pixel_t result;
+    int starts = 0;
+    solve_at = -1;
+    deadline_at = -1;
+    for (int line = 0; line < lines; line++) begin
+      for (int x = 0; x < width + 32; x++) begin
+        result = model.pixel_in(30'h2AAAAAAA, line < height && x < width, x == 0, x == 0 && line == 0);
+        if (result.solve_start) begin
+          starts++;
+          solve_at = result.y;
+        end
+        if (result.deadline) deadline_at = result.y;
+      end
+    end
+    return starts;
+  endfunction
+
+  // Automatic solve needs DEADLINE_LINE above SOLVE_LINE
+  task automatic test_trigger_lines();
+    pdl_model model = new();
+    int solve_at;
+    int deadline_at;
+    load_curves(model);
+    void'(model.write('h004, 1));
+    void'(model.write('h010, 64));
+    void'(model.write('h014, 20));
+    void'(model.write('h018, 5));
+    void'(model.write('h01C, 5));
+    void'(run_frame(model, 64, 20, 30, solve_at, deadline_at));
+    check(solve_at == -1 && deadline_at == 24 && model.passes_done == 0, "DEADLINE_LINE = SOLVE_LINE, no solve");
+    void'(model.write('h01C, 3));
+    void'(run_frame(model, 64, 20, 30, solve_at, deadline_at));
+    check(solve_at == -1 && deadline_at == 22 && model.passes_done == 0, "DEADLINE_LINE < SOLVE_LINE, no solve");
+    void'(model.write('h01C, 6));
+    void'(run_frame(model, 64, 20, 30, solve_at, deadline_at));
+    check(solve_at == 24 && deadline_at == 25 && model.passes_done == 32, "DEADLINE_LINE > SOLVE_LINE, solve");
+
+    // triggers past the saturated line counter
+    void'(model.write('h014, 1848));
+    void'(model.write('h018, 200));
+    void'(model.write('h01C, 255));
+    check(run_frame(model, 64, 4, 2100, solve_at, deadline_at) == 1 && solve_at == 2047 && deadline_at == -1,
+          "solve at line 2047 once, deadline beyond the counter never comes");
+  endtask
+
+  // Acceptance rules that depend on the solve and the stream
+  task automatic test_acceptance();
+    pdl_model model = new();
+    pdl_model_pixel_t events = '0;
+    pdl_model_pixel_t result;
+    logic [31:0] data;
+    int solve_at;
+    int deadline_at;
+    load_curves(model);
+
+    // tables in bypass
+    check(model.write('h400, 5) == RESP_OKAY, "table write in bypass");
+    model.solve_running = 1;
+    check(model.write('h400, 6) == RESP_SLVERR && model.degamma_knots[0][0] == 5,
+          "table write in bypass during a solve");
+    check(model.read('h400, data) == RESP_OKAY && data == 5, "table read during a solve");
+    model.solve_running = 0;
+    void'(model.write('h400, 0));
+
+    // enable deferred by a software solve
+    void'(model.write('h004, 1));
+    model.solve_running = 1;
+    model.frame_start(events);
+    check(!model.cfg.enable, "enable deferred while a software solve runs");
+    model.solve_running = 0;
+    model.debug_in_flight = 1;
+    model.frame_start(events);
+    check(!model.cfg.enable, "enable deferred while a debug access is in flight");
+    model.debug_in_flight = 0;
+    model.frame_start(events);
+    check(model.cfg.enable, "enable committed once both are idle");
+
+    // tables in an enabled frame
+    void'(model.write('h010, 64));
+    void'(model.write('h014, 4));
+    void'(model.write('h018, 2));
+    void'(model.write('h01C, 3));
+    void'(run_frame(model, 64, 4, 1, solve_at, deadline_at));
+    check(model.write('h800, 0) == RESP_SLVERR, "table write during active lines");
+    for (int x = 0; x < 96 * 4; x++) result = model.pixel_in(30'd0, 1'b0, x % 96 == 0, 1'b0);
+    check(model.vblank() && model.write('h800, 0) == RESP_OKAY, "table write in vblank");
+    model.solve_running = 1;
+    check(model.write('h800, 0) == RESP_SLVERR, "table write in vblank during a solve");
+    model.solve_running = 0;
+  endtask
+
+  // Aborts, clk reset and the result bank
+  task automatic test_aborts();
+    pdl_model model = new();
+    pdl_model_pixel_t events = '0;
+    logic [31:0] data;
+    int solve_at;
+    int deadline_at;
+    load_curves(model);
+    random_map(model, 1, 1, 9);
+    void'(model.write('h010, 64));
+    void'(model.write('h014, 4));
+    void'(model.write('h020, 1000));
+
+    model.solve_pass_limit = 0;
+    check(model.write('h040, 1) == RESP_OKAY && model.passes_done == 32 && !model.overrun_pending,
+          "software solve ignores the pass limit");
+
+    void'(model.write('h004, 1));
+    void'(model.write('h018, 1));
+    void'(model.write('h01C, 4));
+    model.solve_pass_limit = 3;
+    void'(run_frame(model, 64, 4, 9, solve_at, deadline_at));
+    check(solve_at == 4 && deadline_at == 7 && model.passes_done == 3 && model.result_bank == 1
+          && model.status_events[2] == 1 && !model.overrun_pending,
+          "automatic solve cut after 3 passes, overrun at the deadline line");
+    check(model.read('h008, data) == RESP_OKAY && data[12] == 1 && data[9] == 1, "STATUS shows bank Y");
+
+    void'(model.write('h008, 32'hF));
+    model.solve_pass_limit = 3;
+    void'(run_frame(model, 64, 4, 5, solve_at, deadline_at));
+    model.solve_pass_limit = 32;
+    check(model.overrun_pending == 1, "second cut solve");
+    model.reset_clk();
+    check(model.result_bank == 0 && model.result_scale == 32768 && !model.atten_valid,
+          "clk reset leaves bank X, scale 32768, flag clear");
+    check(model.read('h008, data) == RESP_OKAY && data[12] == 0 && data[10:8] == 3'b100,
+          "STATUS after a clk reset");
+    model.frame_start(events);
+    check(model.status_events[2] == 0, "clk reset aborts without overrun");
+  endtask
+
   initial begin
     test_dither();
+    test_dither_blank();
     test_round_trip();
     test_black();
     test_regamma_index();
     test_recip();
     test_records();
     test_solve_budget();
+    test_solve_start();
+    test_min_on_read();
     test_gain_clamp();
     test_registers();
     test_frame();
+    test_trigger_lines();
+    test_acceptance();
+    test_aborts();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "model self-test failed");
     $finish;
