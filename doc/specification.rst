@@ -376,6 +376,11 @@ and a pixel outside the window takes the gain of the nearest edge tile::
    v  = (h0 * (64 - fy) + h1 * fy + 32) >> 6
    G  = (v * S + 16384) >> 15
 
+On lines at or below ``HEIGHT`` the attenuation SRAMs belong to the solver,
+so every pixel there takes the gain of the bottom-right tile of the grid,
+``G = (A[ROWS-1][COLS-1] * S + 16384) >> 15``. Pixels right of the window on
+window lines follow the formula above.
+
 ``A`` is the result bank and ``S`` the result scale, both taken at the
 deadline line before the frame. A frame uses them only if, at that deadline
 line, the committed mode was enabled and the attenuation-valid flag was set,

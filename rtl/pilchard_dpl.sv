@@ -2,7 +2,7 @@
 module pilchard_dpl
   import pdl_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        aclk,

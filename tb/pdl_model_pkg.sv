@@ -881,6 +881,8 @@ package pdl_model_pkg;
 
     function logic [15:0] gain_at(int px, int py);
       if (!frame_gain_valid) return 16'(UNITY);
+      // Below the window the SRAMs belong to the solver, so every pixel takes the bottom-right tile.
+      if (py >= cfg.height) return pixel_gain(4095, 2047, cfg.cols, cfg.rows, frame_atten, frame_scale);
       return pixel_gain(px, py, cfg.cols, cfg.rows, frame_atten, frame_scale);
     endfunction
 

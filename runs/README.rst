@@ -1,0 +1,12 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. WNS and TNS
+are setup at the slow corner in ps, hold at the fast corner. A dash means the
+run did not reach the stage that gives the figure.
+
+====  ==============================  ===========  ======  ========  ======  ========  =====  ============
+Run   Purpose                         Stage        WNS     TNS       Hold    Overflow  DRC    Cell area
+====  ==============================  ===========  ======  ========  ======  ========  =====  ============
+001   First synthesis, LANES = 8      synthesis    --      --        --      --        --     18,400 um2
+====  ==============================  ===========  ======  ========  ======  ========  =====  ============
