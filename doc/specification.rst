@@ -346,8 +346,9 @@ an automatic solve ends, the solve is aborted and the overrun status bit is
 set. A software solve is never aborted by the stream. A ``clk`` reset aborts
 any solve without setting the overrun bit. The result then stays with the
 last completed pass, of this solve or of an earlier one. ``SOLVE_CYCLES``
-gives the number of cycles during which the last solve was busy. It is
-updated when that solve ends or is aborted and holds its value otherwise.
+counts the cycles during which a solve is busy. It restarts from zero when a
+solve starts and holds the count of the last solve after it ends or is
+aborted.
 
 =======  ===============  ===============  =======================
 LANES    Words per cycle  Cycles per pass  Full-size solve, cycles
