@@ -34,7 +34,9 @@ module pdl_axi_slave (
   output logic [3:0]  req_wstrb,
   input  logic        resp_valid,
   input  logic [1:0]  resp_code,
-  input  logic [31:0] resp_rdata
+  input  logic [31:0] resp_rdata,
+
+  output logic        debug_pending
 );
 
   logic        aw_held;
@@ -129,6 +131,15 @@ module pdl_axi_slave (
       end
     end
   end
+
+  // An accepted access to a debug window counts until its response is out, so
+  // that an enable commit waits for it.
+  function automatic logic window_address(input logic [15:13] address);
+    window_address = (address == 3'b010) | (address == 3'b100) | (address == 3'b101);
+  endfunction
+
+  assign debug_pending = (ar_held & ~s_axi_rvalid & window_address(ar_addr[15:13]))
+                         | (aw_held & ~s_axi_bvalid & window_address(aw_addr[15:13]));
 
   // request bus
   always_ff @(posedge aclk) begin

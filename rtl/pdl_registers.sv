@@ -28,6 +28,7 @@ module pdl_registers
 
   // core state
   input  logic                s1_frame_start,
+  input  logic                debug_pending,
   input  logic                s2_frame_start,
   input  logic                solve_done,
   input  logic                overrun,
@@ -694,7 +695,7 @@ module pdl_registers
   logic        enable_next;
   pdl_config_t commit_cfg;
 
-  assign enable_hold = debug_accept | debug_active | solve_accept | solve_running;
+  assign enable_hold = debug_pending | debug_accept | debug_active | solve_accept | solve_running;
   assign enable_next = live_cfg.enable & (cfg.enable | ~enable_hold);
 
   always_comb begin

@@ -96,6 +96,7 @@ module pilchard_dpl
   logic        resp_valid;
   logic [1:0]  resp_code;
   logic [31:0] resp_rdata;
+  logic        debug_pending;
 
   pdl_axi_slave u_axi_slave (
     .aclk          (aclk),
@@ -125,7 +126,8 @@ module pilchard_dpl
     .req_wstrb     (req_wstrb),
     .resp_valid    (resp_valid),
     .resp_code     (resp_code),
-    .resp_rdata    (resp_rdata)
+    .resp_rdata    (resp_rdata),
+    .debug_pending (debug_pending)
   );
 
   // configuration, tables and debug
@@ -193,6 +195,7 @@ module pilchard_dpl
     .resp_valid      (resp_valid),
     .resp_code       (resp_code),
     .resp_rdata      (resp_rdata),
+    .debug_pending   (debug_pending),
     .port_enable     (port_enable),
     .frame_irq       (frame_irq),
     .s1_frame_start  (s1_frame_start),
