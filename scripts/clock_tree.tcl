@@ -1,0 +1,177 @@
+# Insertion delay, skew and balance of the clk and aclk trees (openroad)
+# Usage: DATABASE=FILE MAX_SKEW_PS=N MAX_BALANCE_PS=N [MAX_LATENCY_PS=N] [SPEF=FILE]
+#        [CORNER=slow|fast] openroad -exit -no_init scripts/clock_tree.tcl
+
+foreach name {DATABASE MAX_SKEW_PS MAX_BALANCE_PS} {
+  if {![info exists ::env($name)]} {
+    puts "clock_tree: FAIL, $name is not set"
+    exit 1
+  }
+}
+set database $::env(DATABASE)
+if {![file readable $database]} {
+  puts "clock_tree: FAIL, cannot read $database"
+  exit 1
+}
+
+# One corner a session
+# With both corners loaded, a pin's arrival is the worst over the corners, so
+# each corner runs in an openroad of its own.
+if {![info exists ::env(CORNER)]} {
+  set failed 0
+  foreach corner {slow fast} {
+    set ::env(CORNER) $corner
+    if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr}]} {
+      set failed 1
+    }
+  }
+  if {$failed} {
+    puts "clock_tree: FAIL"
+    exit 1
+  }
+  puts "clock_tree: all passed"
+  exit 0
+}
+set corner $::env(CORNER)
+if {$corner ni {slow fast}} {
+  puts "clock_tree: FAIL, unknown corner $corner"
+  exit 1
+}
+
+# Libraries of the corner
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} elseif {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set library_dir $platform_dir/lib/NLDM
+if {[file exists $platform_dir/liberty_suppressions.tcl]} {
+  source $platform_dir/liberty_suppressions.tcl
+}
+set process [dict get {slow SS fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set files [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_${version}.lib*]
+    if {[llength $files] != 1} {
+      puts "clock_tree: FAIL, no library $group $vt $process"
+      exit 1
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64} {
+  read_liberty $library_dir/$macro.lib
+}
+
+read_db $database
+set block [ord::get_db_block]
+
+# Clocks and parasitics
+create_clock -name clk -period 946.9 [get_ports clk]
+create_clock -name aclk -period 1893.8 [get_ports aclk]
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  # Clock nets take M5's figures, as in the flow.
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# Sinks
+# Every register and SRAM clock pin. Clock gates are not sinks, the flops
+# behind them are.
+set sinks [all_registers -clock_pins]
+set macro_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin clocks] ne ""} {
+        incr macro_pins
+        if {$pin ni $sinks} {
+          lappend sinks $pin
+        }
+      }
+    }
+  }
+}
+
+set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+set unclocked {}
+foreach name {clk aclk} {
+  set arrivals($name) {}
+}
+foreach pin $sinks {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  set name [get_full_name [lindex $clocks 0]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  lappend arrivals($name) [expr {$arrival * $to_ps}]
+}
+
+# Report
+set failures 0
+proc judge {ok what} {
+  if {$ok} {
+    puts "PASS $what"
+  } else {
+    puts "FAIL $what"
+    incr ::failures
+  }
+}
+
+puts "clock_tree: $database, $corner corner, [expr {[info exists ::env(SPEF)] ? "parasitics from $::env(SPEF)" : "parasitics estimated from placement"}]"
+puts "Latest rising arrival at each sink, in ps"
+puts [format "%-6s %7s %8s %8s %8s %8s" Clock Sinks Minimum Mean Maximum Skew]
+foreach name {clk aclk} {
+  set values $arrivals($name)
+  if {[llength $values] == 0} {
+    judge 0 "$name reaches no sink"
+    continue
+  }
+  set minimum($name) [tcl::mathfunc::min {*}$values]
+  set maximum($name) [tcl::mathfunc::max {*}$values]
+  set mean($name) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set skew($name) [expr {$maximum($name) - $minimum($name)}]
+  puts [format "%-6s %7d %8.1f %8.1f %8.1f %8.1f" $name [llength $values] \
+    $minimum($name) $mean($name) $maximum($name) $skew($name)]
+}
+
+judge [expr {$macro_pins == 6}] "$macro_pins SRAM clock pins among the sinks, 6 expected"
+judge [expr {[llength $unclocked] == 0}] "every sink has exactly one clock ([llength $unclocked] without[expr {[llength $unclocked] ? ", first [lrange $unclocked 0 2]" : ""}])"
+
+set max_skew $::env(MAX_SKEW_PS)
+foreach name {clk aclk} {
+  if {[info exists skew($name)]} {
+    judge [expr {$skew($name) <= $max_skew}] [format "%s skew %.1f ps, at most %s" $name $skew($name) $max_skew]
+  }
+}
+if {[info exists mean(clk)] && [info exists mean(aclk)]} {
+  set balance [expr {$mean(aclk) - $mean(clk)}]
+  judge [expr {abs($balance) <= $::env(MAX_BALANCE_PS)}] \
+    [format "aclk mean insertion delay %+.1f ps from clk's, at most %s apart" $balance $::env(MAX_BALANCE_PS)]
+}
+if {[info exists ::env(MAX_LATENCY_PS)]} {
+  foreach name {clk aclk} {
+    if {[info exists maximum($name)]} {
+      judge [expr {$maximum($name) <= $::env(MAX_LATENCY_PS)}] \
+        [format "%s insertion delay at most %.1f ps, limit %s" $name $maximum($name) $::env(MAX_LATENCY_PS)]
+    }
+  }
+}
+
+if {$failures} {
+  puts "clock_tree: $corner corner, $failures failed"
+  exit 1
+}
+puts "clock_tree: $corner corner, all passed"
