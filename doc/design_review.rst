@@ -1,16 +1,16 @@
 Pilchard-DPL design review
 ==========================
 
-The plan of Pilchard-DPL was reviewed before any design work, by reviewers who
-had no part in it and were given only the statement of work and the plan. They
-worked concrete cases through it, recomputed its budgets and reported only the
-faults that they could show with a failing case. The plan was changed for every
-finding below, and the fix stands in the Pilchard-DPL specification or the
-Pilchard-DPL interface, in the section named. Runs marked ``+test=`` are runs of
-the top-level testbench. The budgets that the review recomputed closed: logic
-per cycle, the SRAM read, the port paths, the solve length, the macro area and
-the pin counts. The IR drop and the Vt mix were not recomputed, because the plan
-gave no strap pitches or Vt split at that time.
+The plan of Pilchard-DPL was reviewed before any design work, from the
+statement of work and the plan alone. Concrete cases were worked through it,
+its budgets were recomputed, and only faults that a failing case could show
+were kept. The plan was changed for every finding below, and the fix stands in
+the Pilchard-DPL specification or the Pilchard-DPL interface, in the section
+named. Runs marked ``+test=`` are runs of the top-level testbench. The budgets
+that were recomputed closed: logic per cycle, the SRAM read, the port paths,
+the solve length, the macro area and the pin counts. The IR drop and the Vt
+mix were not recomputed then, because the plan gave no strap pitches or Vt
+split at that time.
 
 Findings
 --------

@@ -12,43 +12,43 @@ Ports
 Budgets count from the mean clock arrival at the block's registers. Inputs are
 driven by ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF.
 
-========================  =====  ===  =====  ===============================================
-Port                      Dir    Bits Edge   Budget (``func``)
-========================  =====  ===  =====  ===============================================
-``clk``                   in     1    South  946.9 ps period
-``aclk``                  in     1    South  1,893.8 ps, edge-aligned with ``clk``
-``rst_n``                 in     1    South  Asynchronous assert, bounded by set_max_delay
-``aresetn``               in     1    South  Asynchronous assert, bounded by set_max_delay
-``pix_in_data``           in     30   West   430 ps input delay, ``clk``
-``pix_in_de``             in     1    West   430 ps input delay, ``clk``
-``pix_in_line_start``     in     1    West   430 ps input delay, ``clk``
-``pix_in_frame_start``    in     1    West   430 ps input delay, ``clk``
-``pix_out_data``          out    30   East   380 ps output delay, ``clk``
-``pix_out_de``            out    1    East   380 ps output delay, ``clk``
-``pix_out_line_start``    out    1    East   380 ps output delay, ``clk``
-``pix_out_frame_start``   out    1    East   380 ps output delay, ``clk``
-``s_axi_awaddr``          in     16   South  1,000 ps, ``aclk``
-``s_axi_awvalid``         in     1    South  1,000 ps, ``aclk``
-``s_axi_awready``         out    1    South  1,000 ps, ``aclk``
-``s_axi_wdata``           in     32   South  1,000 ps, ``aclk``
-``s_axi_wstrb``           in     4    South  1,000 ps, ``aclk``
-``s_axi_wvalid``          in     1    South  1,000 ps, ``aclk``
-``s_axi_wready``          out    1    South  1,000 ps, ``aclk``
-``s_axi_bresp``           out    2    South  1,000 ps, ``aclk``
-``s_axi_bvalid``          out    1    South  1,000 ps, ``aclk``
-``s_axi_bready``          in     1    South  1,000 ps, ``aclk``
-``s_axi_araddr``          in     16   South  1,000 ps, ``aclk``
-``s_axi_arvalid``         in     1    South  1,000 ps, ``aclk``
-``s_axi_arready``         out    1    South  1,000 ps, ``aclk``
-``s_axi_rdata``           out    32   South  1,000 ps, ``aclk``
-``s_axi_rresp``           out    2    South  1,000 ps, ``aclk``
-``s_axi_rvalid``          out    1    South  1,000 ps, ``aclk``
-``s_axi_rready``          in     1    South  1,000 ps, ``aclk``
-``frame_irq``             out    1    South  1,000 ps, ``aclk``
-``scan_en``               in     1    North  2.0 ns in ``shift``
-``scan_in``               in     8    North  2.0 ns in ``shift``
-``scan_out``              out    8    North  2.0 ns in ``shift``
-========================  =====  ===  =====  ===============================================
+========================  =====  ====  =====  ===============================================
+Port                      Dir    Bits  Edge   Budget (``func``)
+========================  =====  ====  =====  ===============================================
+``clk``                   in     1     South  946.9 ps period
+``aclk``                  in     1     South  1,893.8 ps, edge-aligned with ``clk``
+``rst_n``                 in     1     South  Asynchronous assert, bounded by set_max_delay
+``aresetn``               in     1     South  Asynchronous assert, bounded by set_max_delay
+``pix_in_data``           in     30    West   430 ps input delay, ``clk``
+``pix_in_de``             in     1     West   430 ps input delay, ``clk``
+``pix_in_line_start``     in     1     West   430 ps input delay, ``clk``
+``pix_in_frame_start``    in     1     West   430 ps input delay, ``clk``
+``pix_out_data``          out    30    East   380 ps output delay, ``clk``
+``pix_out_de``            out    1     East   380 ps output delay, ``clk``
+``pix_out_line_start``    out    1     East   380 ps output delay, ``clk``
+``pix_out_frame_start``   out    1     East   380 ps output delay, ``clk``
+``s_axi_awaddr``          in     16    South  1,000 ps, ``aclk``
+``s_axi_awvalid``         in     1     South  1,000 ps, ``aclk``
+``s_axi_awready``         out    1     South  1,000 ps, ``aclk``
+``s_axi_wdata``           in     32    South  1,000 ps, ``aclk``
+``s_axi_wstrb``           in     4     South  1,000 ps, ``aclk``
+``s_axi_wvalid``          in     1     South  1,000 ps, ``aclk``
+``s_axi_wready``          out    1     South  1,000 ps, ``aclk``
+``s_axi_bresp``           out    2     South  1,000 ps, ``aclk``
+``s_axi_bvalid``          out    1     South  1,000 ps, ``aclk``
+``s_axi_bready``          in     1     South  1,000 ps, ``aclk``
+``s_axi_araddr``          in     16    South  1,000 ps, ``aclk``
+``s_axi_arvalid``         in     1     South  1,000 ps, ``aclk``
+``s_axi_arready``         out    1     South  1,000 ps, ``aclk``
+``s_axi_rdata``           out    32    South  1,000 ps, ``aclk``
+``s_axi_rresp``           out    2     South  1,000 ps, ``aclk``
+``s_axi_rvalid``          out    1     South  1,000 ps, ``aclk``
+``s_axi_rready``          in     1     South  1,000 ps, ``aclk``
+``frame_irq``             out    1     South  1,000 ps, ``aclk``
+``scan_en``               in     1     North  2.0 ns in ``shift``
+``scan_in``               in     8     North  2.0 ns in ``shift``
+``scan_out``              out    8     North  2.0 ns in ``shift``
+========================  =====  ====  =====  ===============================================
 
 ``pix_in_data`` and ``pix_out_data`` carry R in bits 29 to 20, G in 19 to 10
 and B in 9 to 0. The AXI4-Lite port has no protection signals. The block
@@ -63,46 +63,46 @@ Addresses are byte addresses. Bits 1 and 0 of an address are ignored.
 is not in the map returns zero with DECERR, and a write to it is dropped with
 DECERR. A write to a read-only register is dropped with OKAY.
 
-======  ==================  ======  ==============  ================================================
-Offset  Name                Access  Reset           Contents
-======  ==================  ======  ==============  ================================================
-0x000   ``ID``              RO      0x50444C01      Block identifier
-0x004   ``CONTROL``         RW      0               Bit 0 ``ENABLE``: 1 limits, 0 is bypass
-0x008   ``STATUS``          RW1C    0x400           Events and state, below
-0x00C   ``IRQ_ENABLE``      RW      0               Bits 3 to 0 enable the events of ``STATUS``
-0x010   ``ACTIVE_WIDTH``    RW      2960            Bits 11 to 0, see below
-0x014   ``ACTIVE_HEIGHT``   RW      1848            Bits 10 to 0, see below
-0x018   ``SOLVE_LINE``      RW      1               Bits 7 to 0, line starts after the last active
-                                                    line at which the solve starts (a write of 0
-                                                    stores 1)
-0x01C   ``DEADLINE_LINE``   RW      17              Bits 7 to 0, line starts after the last active
-                                                    line at which an unfinished solve aborts (a
-                                                    write of 0 stores 1)
-0x020   ``BUDGET``          RW      0xFFFFFFFF      Current budget, units of the record's ``C20``
-0x024   ``CURRENT_WEIGHTS`` RW      0x00404040      ``WB`` 23:16, ``WG`` 15:8, ``WR`` 7:0
-0x028   ``LUMA_WEIGHTS``    RW      0x0013B736      ``KB`` 23:16, ``KG`` 15:8, ``KR`` 7:0
-0x02C   ``FLOOR``           RW      16384           Bits 15 to 0, Q1.15 attenuation floor
-0x030   ``ERROR_BOUND``     RW      8192            Bits 15 to 0, Q1.15 weighted-error bound
-0x034   ``RELAX``           RW      4096            Bits 15 to 0, Q0.16 relax rate
-0x038   ``SEED_LO``         RW      0               Dither seed, bits 31 to 0
-0x03C   ``SEED_HI``         RW      0               Dither seed, bits 63 to 32; a write loads the
-                                                    automaton
-0x040   ``SOLVE_START``     WO      --              Writing bit 0 as 1 requests a software solve;
-                                                    reads return zero
-0x044   ``SCALE``           RO      32768           Global scale of the result, Q1.15
-0x048   ``SOLVE_CYCLES``    RO      0               ``clk`` cycles of the last solve
-0x04C   ``FRAME_COUNT``     RO      0               Frame starts since the ``clk`` reset
-0x400   ``DEGAMMA_R[i]``    RW      none            ``i`` = 0 to 32, bits 13 to 0, at 0x400 + 4i
-0x500   ``DEGAMMA_G[i]``    RW      none            as ``DEGAMMA_R``
-0x600   ``DEGAMMA_B[i]``    RW      none            as ``DEGAMMA_R``
-0x800   ``REGAMMA_R[i]``    RW      none            ``i`` = 0 to 33, bits 11 to 0, at 0x800 + 4i
-0x900   ``REGAMMA_G[i]``    RW      none            as ``REGAMMA_R``
-0xA00   ``REGAMMA_B[i]``    RW      none            as ``REGAMMA_R``
-0xC00   ``CSF[i]``          RW      none            ``i`` = 0 to 32, bits 15 to 0, at 0xC00 + 4i
-0x4000  ``POWER_MAP[n]``    RW      none            Debug window, 2,048 words to 0x5FFC
-0x8000  ``ATTEN_X[n]``      RW      none            Debug window, 2,048 words to 0x9FFC, bits 15:0
-0xA000  ``ATTEN_Y[n]``      RW      none            Debug window, 2,048 words to 0xBFFC, bits 15:0
-======  ==================  ======  ==============  ================================================
+======  ====================  ======  ==============  ================================================
+Offset  Name                  Access  Reset           Contents
+======  ====================  ======  ==============  ================================================
+0x000   ``ID``                RO      0x50444C01      Block identifier
+0x004   ``CONTROL``           RW      0               Bit 0 ``ENABLE``: 1 limits, 0 is bypass
+0x008   ``STATUS``            RW1C    0x400           Events and state, below
+0x00C   ``IRQ_ENABLE``        RW      0               Bits 3 to 0 enable the events of ``STATUS``
+0x010   ``ACTIVE_WIDTH``      RW      2960            Bits 11 to 0, see below
+0x014   ``ACTIVE_HEIGHT``     RW      1848            Bits 10 to 0, see below
+0x018   ``SOLVE_LINE``        RW      1               Bits 7 to 0, line starts after the last active
+                                                      line at which the solve starts (a write of 0
+                                                      stores 1)
+0x01C   ``DEADLINE_LINE``     RW      17              Bits 7 to 0, line starts after the last active
+                                                      line at which an unfinished solve aborts (a
+                                                      write of 0 stores 1)
+0x020   ``BUDGET``            RW      0xFFFFFFFF      Current budget, units of the record's ``C20``
+0x024   ``CURRENT_WEIGHTS``   RW      0x00404040      ``WB`` 23:16, ``WG`` 15:8, ``WR`` 7:0
+0x028   ``LUMA_WEIGHTS``      RW      0x0013B736      ``KB`` 23:16, ``KG`` 15:8, ``KR`` 7:0
+0x02C   ``FLOOR``             RW      16384           Bits 15 to 0, Q1.15 attenuation floor
+0x030   ``ERROR_BOUND``       RW      8192            Bits 15 to 0, Q1.15 weighted-error bound
+0x034   ``RELAX``             RW      4096            Bits 15 to 0, Q0.16 relax rate
+0x038   ``SEED_LO``           RW      0               Dither seed, bits 31 to 0
+0x03C   ``SEED_HI``           RW      0               Dither seed, bits 63 to 32; a write loads the
+                                                      automaton
+0x040   ``SOLVE_START``       WO      --              Writing bit 0 as 1 requests a software solve;
+                                                      reads return zero
+0x044   ``SCALE``             RO      32768           Global scale of the result, Q1.15
+0x048   ``SOLVE_CYCLES``      RO      0               ``clk`` cycles of the last solve
+0x04C   ``FRAME_COUNT``       RO      0               Frame starts since the ``clk`` reset
+0x400   ``DEGAMMA_R[i]``      RW      none            ``i`` = 0 to 32, bits 13 to 0, at 0x400 + 4i
+0x500   ``DEGAMMA_G[i]``      RW      none            as ``DEGAMMA_R``
+0x600   ``DEGAMMA_B[i]``      RW      none            as ``DEGAMMA_R``
+0x800   ``REGAMMA_R[i]``      RW      none            ``i`` = 0 to 33, bits 11 to 0, at 0x800 + 4i
+0x900   ``REGAMMA_G[i]``      RW      none            as ``REGAMMA_R``
+0xA00   ``REGAMMA_B[i]``      RW      none            as ``REGAMMA_R``
+0xC00   ``CSF[i]``            RW      none            ``i`` = 0 to 32, bits 15 to 0, at 0xC00 + 4i
+0x4000  ``POWER_MAP[n]``      RW      none            Debug window, 2,048 words to 0x5FFC
+0x8000  ``ATTEN_X[n]``        RW      none            Debug window, 2,048 words to 0x9FFC, bits 15:0
+0xA000  ``ATTEN_Y[n]``        RW      none            Debug window, 2,048 words to 0xBFFC, bits 15:0
+======  ====================  ======  ==============  ================================================
 
 Unused bits read as zero. Tables have no reset value and keep their contents
 through either reset, so software loads them after power-up. ``SCALE``,

@@ -118,19 +118,19 @@ pixel on ``pix_in_*`` in cycle ``n`` appears on ``pix_out_*`` in cycle
 ``n + 16``. The sync signals and data enable travel in the same 16-stage
 shift register. ``pix_out_data`` is zero whenever ``pix_out_de`` is low.
 
-=======  =====================================  ========================================
-Stage    Pixel path                             Gain path
-=======  =====================================  ========================================
-1        Input register                         Position counters
-2 to 3   Degamma select and knot read           Tile, fraction, select of attenuations
-4 to 5   Degamma interpolation                  Two horizontal blends
-6 to 9   Alignment                              Vertical blend, times global scale
-10 to 11 Times gain
-12 to 15 Regamma select, knot read and
-         interpolation
-16       Dither add and truncate, output
-         register
-=======  =====================================  ========================================
+==========  =====================================  ========================================
+Stage       Pixel path                             Gain path
+==========  =====================================  ========================================
+1           Input register                         Position counters
+2 to 3      Degamma select and knot read           Tile, fraction, select of attenuations
+4 to 5      Degamma interpolation                  Two horizontal blends
+6 to 9      Alignment                              Vertical blend, times global scale
+10 to 11    Times gain
+12 to 15    Regamma select, knot read and
+            interpolation
+16          Dither add and truncate, output
+            register
+==========  =====================================  ========================================
 
 Each subpixel (R in bits 29 to 20, G in 19 to 10, B in 9 to 0) runs through
 its own degamma, multiply, regamma and dither with its own tables.
@@ -462,3 +462,166 @@ table or debug access) acts in the ``clk`` domain only in a first half, so it
 acts exactly once. An event from ``clk`` to ``aclk`` (a status bit, read data)
 is held until the end of the next second half, where ``aclk`` samples it
 exactly once.
+
+Floorplan
+---------
+
+The block is laid out flat. Pixels enter on the west edge and leave on the
+east edge, the six SRAMs form one cluster against the north edge, and the
+solver lanes sit in two regions beside the cluster. The flow's floorplan
+script places every macro, pin, blockage and region by finding its objects in
+the netlist, and it sizes the outline afresh from every synthesis. The figures
+below are those of the synthesis with ``LANES = 2``.
+
+Outline
+~~~~~~~
+
+The core is sized so that standard cells and macros fill 53% of it at the
+first floorplan, and it is twice as wide as tall. The cell area is taken after
+the plain flops have been replaced by scan flops, since those are the cells
+that get placed. The core height is rounded to a multiple of 2.16 um, the
+smallest common multiple of the row height (0.27 um) and the M4 track pitch
+(0.048 um), so that the SRAMs, which are 42 and 84 um tall, sit flush with the
+north edge with their pins on track. The die adds 2.16 um on every side.
+
+=====================================  ====================================
+Standard cells, scan flops included    10,419 um2
+Macros (2 x 1,404.5 + 4 x 702.2 um2)   5,618 um2
+Core for 53%                           30,258 um2
+Core (rounded)                         246.24 x 123.12 um, 52.9% utilized
+Die                                    250.56 x 127.44 um
+=====================================  ====================================
+
+For example, the first synthesis with ``LANES = 8`` had 19,553 um2 of cells
+and the same rule gave a core of 306.72 x 153.36 um. The outline is fixed in
+the flow settings when the RTL is frozen.
+
+SRAM cluster
+~~~~~~~~~~~~
+
+The fakeram pins all lie on the macro's left edge, so the orientation sets the
+side that the pins face: R0 faces them west and MY faces them east. Each power
+map SRAM stands back to back with its attenuation column, and both attenuation
+columns face a common pin channel.
+
+======  ===============================  ===========  ============
+Column  Instances                        Orientation  Pins face
+======  ===============================  ===========  ============
+1       ``u_power_even``                 R0           West
+2       ``u_atten_x_even`` over          MY           East
+        ``u_atten_y_even``
+3       ``u_atten_x_odd`` over           R0           West
+        ``u_atten_y_odd``
+4       ``u_power_odd``                  MY           East
+======  ===============================  ===========  ============
+
+The cluster is 101.88 um wide: a 10 um band of register rows in front of each
+power map's pins, four columns of 16.72 um and a 15 um pin channel between
+columns 2 and 3. It is 84 um tall and its top is the north edge of the core.
+We centre it between the west edge of the core and a line 10 um west of the
+keep-out, so that the two lane regions get the same width. In the current
+outline ``u_power_even`` starts at x = 68.47 um and ``u_power_odd`` ends at
+x = 150.42 um, and the channel is 15.03 um wide.
+
+Keep-out
+~~~~~~~~
+
+The process monitor's 24 x 24 um keep-out is measured from the north-east
+corner of the die. It is a hard placement blockage with routing blockages on
+M1 to M7. The rows end at its west edge, so that no tap, endcap or rail lands
+in it, and the power grid stays out of it below M8. The M8 and M9 straps cross
+it. The pixel output pins stop 2 um below it, and the cluster and the east
+lane region end at least 10 um west of it.
+
+Lane regions
+~~~~~~~~~~~~
+
+The lanes are placed in two regions that start at the north edge beside the
+register bands of the power maps. A region is as wide as its lanes need at 50%
+utilization over the cluster's height, and it grows south when the space
+beside the cluster is too narrow. The lower half of the lane numbers goes west
+and the upper half east. With 8 lanes that is the split into even-word and
+odd-word lanes. With 2 or 4 lanes every lane reads both words, and the split
+only balances the regions. Buffers that repair puts inside a region join it.
+
+======  ======  ==========  ==============
+Region  Lanes   Lane cells  Size
+======  ======  ==========  ==============
+West    0       1,501 um2   35.7 x 84.0 um
+East    1       1,486 um2   35.4 x 84.0 um
+======  ======  ==========  ==============
+
+Pins
+~~~~
+
+Pins on the west and east edges are on M4, those on the north and south edges
+on M5.
+
+======  ==================================  ====  ===============  ===============
+Edge    Interface                           Pins  Span             Mean spacing
+======  ==================================  ====  ===============  ===============
+West    Pixel in                            33    whole edge       3.9 um
+East    Pixel out                           33    2 to 101.4 um    3.0 um
+South   AXI4-Lite and ``frame_irq``         115   2 to 115.3 um    1.0 um
+South   ``clk``, ``aclk``, resets           4     centre +/- 6 um
+North   Scan                                17    2 to 66.5 um     3.8 um
+======  ==================================  ====  ===============  ===============
+
+Power grid
+~~~~~~~~~~
+
+The grid runs from the M1 and M2 rails of the rows to M9 straps, which are the
+block's supply pins. From M5 up, every layer crosses the one above it. M8
+and M9 carry only power.
+
+=====  ==========  =========  ========  ==============
+Layer  Direction   Width      Pitch     VDD to VSS gap
+=====  ==========  =========  ========  ==============
+M1/M2  Horizontal  0.018 um   rows      rows
+M5     Vertical    0.12 um    2.7 um    0.072 um
+M6     Horizontal  0.288 um   5.4 um    0.096 um
+M7     Vertical    0.544 um   10.8 um   0.48 um
+M8     Horizontal  1.6 um     10.8 um   1.2 um
+M9     Vertical    1.6 um     10.8 um   1.2 um
+=====  ==========  =========  ========  ==============
+
+The pitch is from one VDD stripe to the next. The SRAMs' supply pins are M4
+rails across the macro, and the M5 stripes cross them every 2.7 um.
+
+The limit is 3% of 0.7 V, which is 21 mV on each rail. We aim to keep the
+block's own drop under half of that and leave the rest to the grid above the
+M9 pins. The SRAMs draw 3 mW in 702 um2 (256x64) and 5 mW in 1,404 um2
+(256x128), which is 4.3 and 3.6 W/mm2. The logic at placement is estimated at
+91 mW at TT with 0.2 toggles per cycle on every input, or 3.8 W/mm2 on
+average (5.4 uA/um2). At that density each level drops as follows. A stripe
+fed from both ends drops ``I' R' L^2 / 8``, where ``I'`` is the current per
+unit length that it collects from its band, ``R'`` its resistance per unit
+length and ``L`` the pitch of the layer above. Sheet resistances are the
+kit's (M1 1.268, M2 0.832, M5 0.463, M6 0.380, M7 to M9 0.401 ohm/sq), and
+via cuts are 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5) and 8.2 ohm (V6, V7).
+
+=======================  =============================  ========
+Part                     Model                          Drop
+=======================  =============================  ========
+M1 and M2 rails          0.54 um band, 2.7 um span      0.07 mV
+M2 to M5 via stack       3, 2 and 2 cuts                0.16 mV
+M5 stripes               2.7 um band, 5.4 um span       0.20 mV
+M5 to M6 vias            2 cuts                         0.46 mV
+M6 stripes               5.4 um band, 10.8 um span      0.56 mV
+M6 to M7 vias            28 cuts                        0.09 mV
+M7 stripes               10.8 um band, 10.8 um span     0.63 mV
+M7 to M8 vias            147 cuts                       0.04 mV
+M8 straps                10.8 um band, 10.8 um span     0.21 mV
+Total                                                   2.4 mV
+=======================  =============================  ========
+
+That is 0.35% of the supply at the average density. The drop scales with the
+local density, so the grid holds the block's half of the limit up to about four
+times the average. The static analysis of the placed design with the same power
+(and each SRAM at its stated power) found 1.7% on VDD and 1.6% on VSS at the
+worst cell. That spot lies in the current estimator's multipliers, where the
+estimate reaches 25 W/mm2 over 10 x 10 um because toggles propagated through
+multiplier arrays run high. With M5 at a 5.4 um pitch and M8 and M9 at
+21.6 um, the same analysis of the previous synthesis gave 3.0%. These figures rest on the typical-only
+SRAM views and an assumed activity, so they are estimates. Sign-off measures
+the drop with the testbench's workload.

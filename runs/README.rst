@@ -9,4 +9,5 @@ run did not reach the stage that gives the figure.
 Run   Purpose                         Stage        WNS     TNS       Hold    Overflow  DRC    Cell area
 ====  ==============================  ===========  ======  ========  ======  ========  =====  ============
 001   First synthesis, LANES = 8      synthesis    --      --        --      --        --     18,400 um2
+002   LANES = 2 through placement     placement    -1.6    -1.6      --      --        --     9,650 um2
 ====  ==============================  ===========  ======  ========  ======  ========  =====  ============
