@@ -166,8 +166,12 @@ module pdl_degamma
   assign s5_lin_g = lin[1];
   assign s5_lin_b = lin[2];
 
-  assign degamma_rdata_r = readback[0];
-  assign degamma_rdata_g = readback[1];
-  assign degamma_rdata_b = readback[2];
+  // Read-back is registered here, so the path from the register block's index
+  // and back again takes two cycles without an exception.
+  always_ff @(posedge clk) begin
+    degamma_rdata_r <= readback[0];
+    degamma_rdata_g <= readback[1];
+    degamma_rdata_b <= readback[2];
+  end
 
 endmodule

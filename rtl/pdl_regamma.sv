@@ -194,8 +194,12 @@ module pdl_regamma
   assign s15_code_g = code[1];
   assign s15_code_b = code[2];
 
-  assign regamma_rdata_r = readback[0];
-  assign regamma_rdata_g = readback[1];
-  assign regamma_rdata_b = readback[2];
+  // Read-back is registered here, so the path from the register block's index
+  // and back again takes two cycles without an exception.
+  always_ff @(posedge clk) begin
+    regamma_rdata_r <= readback[0];
+    regamma_rdata_g <= readback[1];
+    regamma_rdata_b <= readback[2];
+  end
 
 endmodule

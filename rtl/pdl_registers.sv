@@ -462,6 +462,7 @@ module pdl_registers
   // clk-side engine
   typedef enum logic [2:0] {
     ENGINE_IDLE,
+    TABLE_SETTLE,
     TABLE_READ,
     TABLE_WRITE,
     DEBUG_READ,
@@ -586,12 +587,15 @@ module pdl_registers
       case (state)
         ENGINE_IDLE: begin
           if (act & table_hit) begin
-            state <= TABLE_READ;
+            state <= TABLE_SETTLE;
           end else if (debug_accept) begin
             dbg_ce <= sram_onehot;
             dbg_we <= 1'b0;
             state <= DEBUG_READ;
           end
+        end
+        TABLE_SETTLE: begin
+          state <= TABLE_READ;
         end
         TABLE_READ: begin
           if (req_write) begin

@@ -89,7 +89,9 @@ module pdl_solver
     assign csf_knots[knot] = knot_value;
   end
 
-  assign csf_rdata = (tbl_index < 6'(CSF_KNOTS)) ? csf_knots[tbl_index] : 16'd0;
+  always_ff @(posedge clk) begin
+    csf_rdata <= (tbl_index < 6'(CSF_KNOTS)) ? csf_knots[tbl_index] : 16'd0;
+  end
 
   // start and abort
   typedef enum logic [2:0] {

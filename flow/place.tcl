@@ -1,0 +1,69 @@
+# Placement: global placement, pins, electrical repair and legalization
+
+set stage_input $::env(RESULTS_DIR)/2_floorplan.odb
+source flow/load.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FASTROUTE_TCL)
+
+# Every port that switches gets its own buffer next to the pin.
+buffer_ports -buffer_cell [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+
+# Global placement
+# A first pass without pins lets the pins move to their cells, then the
+# placement is redone with timing and routability.
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+source flow/pins.tcl
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2 -min_distance 0.5
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+write_db $::env(RESULTS_DIR)/3_1_place_global.odb
+
+# Slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+report_floating_nets
+
+# Cells that repair put inside a lane region join its group. Legalization
+# would otherwise push them out of the region, up to half its width.
+proc join_lane_regions {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+
+# Legalization
+# A second repair catches the nets that legalization lengthened, and the few
+# buffers it adds are legalized in place.
+join_lane_regions
+detailed_placement
+estimate_parasitics -placement
+repair_design
+join_lane_regions
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+report_design_area
+set report $::env(REPORTS_DIR)/3_place.rpt
+report_tns -digits 1 > $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+
+write_db $::env(RESULTS_DIR)/3_place.odb
