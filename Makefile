@@ -21,7 +21,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place check-floorplan clean FORCE
+.PHONY: all synth floorplan place check-floorplan check-placed clean FORCE
+.PHONY: model-test bench function early reset-x check-keepout vt-census clock-tree scan-shift
+.PHONY: own-checks signoff ci
 .DELETE_ON_ERROR:
 
 all: place
@@ -70,6 +72,69 @@ $(BUILD)/3_place.odb: $(BUILD)/sums/place
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Constraints, macros and supplies on the placed design
+check-placed: $(BUILD)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed
+
+include flow/backend.mk
+
+# Function
+SIGNOFF := signoff run signoff/$(DESIGN).toml -j $(NUM_CORES)
+
+model-test:
+	mkdir -p $(BUILD)/model
+	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal --top-module model_tb -Itests/cases \
+		--Mdir $(BUILD)/model rtl/pdl_dither_pkg.sv tb/pdl_model_pkg.sv tests/model_tb.sv > $(BUILD)/model/build.log
+	$(BUILD)/model/Vmodel_tb
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Constraints and taps on the placed design
+early: $(BUILD)/3_place.odb
+	$(SIGNOFF) --early $(BUILD)/3_place.odb --out build/signoff/early
+
+# Own checks of targets that sign-off does not measure
+reset-x:
+	tclsh scripts/reset_x.tcl
+
+check-keepout: $(BUILD)/6_final.odb
+	DATABASE=$< openroad -exit -no_init -no_splash scripts/check_keepout.tcl
+
+vt-census: $(BUILD)/6_final.odb
+	DATABASE=$< openroad -exit -no_init -no_splash scripts/vt_census.tcl
+
+clock-tree: $(BUILD)/4_cts.odb
+	DATABASE=$< MAX_SKEW_PS=60 MAX_BALANCE_PS=30 openroad -exit -no_init -no_splash scripts/clock_tree.tcl
+
+scan-shift: $(BUILD)/6_final.odb
+	tclsh scripts/scan_shift.tcl -netlist $(BUILD)/6_final.v -chains $(BUILD)/reports/scan_chains.txt
+
+own-checks: reset-x check-keepout vt-census clock-tree scan-shift
+
+# Everything from a clean checkout to GDS, the views and the whole sign-off.
+# Each step runs even when an earlier check fails, and the target fails at the end.
+signoff: place gds views
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
+	exit $$status
+
+# Continuous integration: function, the flow through placement and the early run
+ci:
+	status=0; \
+	$(MAKE) --no-print-directory model-test || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory function || status=1; \
+	$(MAKE) --no-print-directory place || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-placed || status=1; \
+	$(MAKE) --no-print-directory early || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -53,6 +53,9 @@ join_lane_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Buffers that repair inserted get their supply pins here.
+global_connect
 estimate_parasitics -placement
 
 # Reports
