@@ -1,0 +1,56 @@
+# Global routing, repair on its parasitics, antennas
+
+set ::clock_tree_built 1
+set stage_input $::env(RESULTS_DIR)/4_cts.odb
+source flow/load.tcl
+
+# Layers
+# Signals and clocks stay on M2 to M7, and M8 and M9 carry only the grid.
+# The keep-out's routing blockages on M1 to M7 come with the floorplan.
+source $::env(FASTROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Electrical repair
+repair_design
+global_route -start_incremental
+source flow/regions.tcl
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+
+# Timing repair at both corners
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+
+# A second electrical repair
+# The incremental routes after the first repair left slew misses of up to
+# 750 ps on a 2-lane trial, which one more round cleared.
+repair_design
+global_route -start_incremental
+source flow/regions.tcl
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
+check_placement -verbose
+
+# Antennas
+# The kit's LEFs hold no antenna rules, so this finds nothing on ASAP7
+# unless the rules are added.
+check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.rpt
+
+# Reports
+estimate_parasitics -global_routing
+set report $::env(REPORTS_DIR)/5_1_grt.rpt
+report_design_area > $report
+report_tns -digits 1 >> $report
+report_wns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 >> $report
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
