@@ -66,8 +66,11 @@ foreach mode {func flow} {
       continue
     }
     if {[string match */SI $line]} {
-      set pin [get_pins -quiet $line]
-      if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+      set iterm [$block findITerm $line]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\[ \\[ \] \\]} $line]]
+      }
+      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
         continue
       }
     }
