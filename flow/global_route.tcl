@@ -8,6 +8,11 @@ source flow/load.tcl
 # Signals and clocks stay on M2 to M7, and M8 and M9 carry only the grid.
 # The keep-out's routing blockages on M1 to M7 come with the floorplan.
 source $::env(FASTROUTE_TCL)
+# The stock 25% reserve left single-track overflow in a few cells of the band
+# south of the SRAM cluster, where the read buses leave the macros, while the
+# layers average 25% use. A 15% reserve clears it and leaves the rest to the
+# detailed router.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -24,6 +29,10 @@ estimate_parasitics -global_routing
 
 # Timing repair at both corners
 repair_timing -setup -setup_margin 0
+# The platform bars every *xp* cell, the hold buffers too. Those in RVT are
+# freed for hold repair, since HB4xp67 gives 2.6 times the delay of a BUFx2
+# (34 ps at fast) for 1.4 times its area.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10
 
 # A second electrical repair

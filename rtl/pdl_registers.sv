@@ -527,11 +527,15 @@ module pdl_registers
 
   // lane of the captured word
   always_comb begin
+    case (sram_lane)
+      2'd0: lane_rdata = power_select ? dbg_wdata[31:0] : {16'd0, dbg_wdata[15:0]};
+      2'd1: lane_rdata = power_select ? dbg_wdata[63:32] : {16'd0, dbg_wdata[31:16]};
+      2'd2: lane_rdata = power_select ? dbg_wdata[95:64] : {16'd0, dbg_wdata[47:32]};
+      default: lane_rdata = power_select ? dbg_wdata[127:96] : {16'd0, dbg_wdata[63:48]};
+    endcase
     if (power_select) begin
-      lane_rdata = dbg_wdata[32 * sram_lane +: 32];
       lane_merged = merge(lane_rdata, req_wdata, req_wstrb);
     end else begin
-      lane_rdata = {16'd0, dbg_wdata[16 * sram_lane +: 16]};
       lane_merged = {16'd0, 16'(merge(lane_rdata, req_wdata, req_wstrb))};
     end
   end
@@ -652,11 +656,15 @@ module pdl_registers
         dbg_wdata <= {64'd0, atten_rdata[{sram_select[2], sram_select[0]}]};
       end
     end
-    if ((state == DEBUG_LANE) & req_write) begin
-      if (power_select) begin
-        dbg_wdata[32 * sram_lane +: 32] <= lane_merged;
-      end else begin
-        dbg_wdata[16 * sram_lane +: 16] <= lane_merged[15:0];
+    // Each lane is written through a constant part-select, because the
+    // sign-off tools' RTL reader dropped the variable one for lanes above 0.
+    for (int lane = 0; lane < 4; lane++) begin
+      if ((state == DEBUG_LANE) & req_write & (sram_lane == 2'(lane))) begin
+        if (power_select) begin
+          dbg_wdata[32 * lane +: 32] <= lane_merged;
+        end else begin
+          dbg_wdata[16 * lane +: 16] <= lane_merged[15:0];
+        end
       end
     end
   end
