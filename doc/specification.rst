@@ -358,6 +358,14 @@ LANES    Words per cycle  Cycles per pass  Full-size solve, cycles
 8        2                174              about 6,800
 =======  ===============  ===============  =======================
 
+The block is built with ``LANES = 2``. A lane came out at about 10,000
+logic cells in the first synthesis, three times the plan's estimate, because
+each tile takes seven pipelined multiplies. The plan's rule (the lane count
+whose netlist lies nearest 50,000 logic cells) then picks two lanes, which give
+about 70,000 logic cells, and the planned size is corrected to that. A full-size
+solve takes 23,296 cycles from a cold start, less than half of the 51,200
+cycles of the free lines.
+
 Gain
 ----
 

@@ -4,17 +4,20 @@ design = "design.json"
 # fixed phase: aclk is clk divided by two, edge-aligned
 related_clocks = [["clk", "aclk"]]
 
+[vars]
+build = "build/pilchard_dpl"
+
 [[macro]]
 name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
 
-# Views written by the flow
+# Views written by the flow; -D build=... names another build folder
 [files]
-synth = "build/pilchard_dpl/1_2_yosys.v"
-odb = "build/pilchard_dpl/6_final.odb"
-gds = "build/pilchard_dpl/6_final.gds"
+synth = "$build/1_2_yosys.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # One SDC serves both modes and reads SIGNOFF_MODE.
 [[mode]]
@@ -30,3 +33,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement"
+
+# Resets are asserted asynchronously and released through a two-flop
+# synchronizer in their own domain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each reset passes pdl_reset_sync in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in scan shift the tester holds both resets inactive; the synchronizer flops are kept out of the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite transfers here are whole 32-bit words, so the byte address bits are not decoded"
