@@ -36,36 +36,89 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Clock buffers near their loads
+# The tree builder puts some buffers of the gated trees over the SRAMs, and
+# legalization then pushes them into the pin channel, up to 65 um from the
+# flops they drive, whose wires reached 420 ps of slew at global route. A
+# buffer more than 20 um from the middle of its loads is moved there first.
+set far_limit [expr {20 * [$block getDbUnitsPerMicron]}]
+set moved 0
+set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm aclk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|ICG)} $master]} {
+      continue
+    }
+    set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lappend nets $output
+    if {![string match BUF* $master]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach load [$output getITerms] {
+      if {[[$load getMTerm] getIoType] eq "INPUT"} {
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set middle_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set middle_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $middle_x) + abs($y - $middle_y) > $far_limit} {
+      $inst setLocation $middle_x $middle_y
+      incr moved
+    }
+  }
+}
+utl::info FLW 505 "$moved clock buffers moved to their loads"
+
 # SRAM clock pins on the register tree
-# Each SRAM joins the leaf net with a scan flop nearest its clock pin, among
-# the buffered nets of its own clock that reach flops directly, not through
-# a clock gate. The distance is taken to the flop and not to the leaf's
-# driver, because the pin's wire branches off near that flop.
-set sinks_of [dict create]
+# Each SRAM's clock pin loads 25 fF, as much as 50 flops, and the nearest
+# ungated flops lie up to 60 um away, so the pin gets a branch of its own
+# rather than a place on a leaf net. The branch leaves the ungated tree of
+# the SRAM's clock where the tree runs about 130 ps ahead of the registers'
+# mean arrival at the slow corner, at the tree buffer nearest the pin, and
+# runs through two buffers, one at the tap and one at the pin. The SRAM is
+# then clocked ahead of its registers, which takes the 50 ps of hold on its
+# inputs off the hold buffers and gives the read path the same.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clock_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]
+set target [expr {[mean_clock_arrival clk slow] - 130.0}]
+set taps_of [dict create]
 foreach {pin root} $sram_clocks {
-  if {![dict exists $sinks_of $root]} {
-    set sinks {}
+  if {![dict exists $taps_of $root]} {
+    set taps {}
     set nets [list $root]
     while {[llength $nets]} {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]
       foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
           continue
         }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend nets $output
-          }
-        } elseif {[string match SDFH* $master] && $net ne $root} {
-          lappend sinks $net {*}[$inst getLocation]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+          set arrival [sta::pin_property [get_pins [$inst getName]/A] arrival_max_rise]
+          lappend taps $net $arrival {*}[$inst getLocation]
         }
       }
     }
-    dict set sinks_of $root $sinks
+    dict set taps_of $root $taps
   }
 
   set box [$pin getBBox]
@@ -73,22 +126,37 @@ foreach {pin root} $sram_clocks {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
   set best 1e12
-  foreach {net x y} [dict get $sinks_of $root] {
+  foreach {net arrival x y} [dict get $taps_of $root] {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
+    if {abs($arrival - $target) < 25.0 && $distance < $best} {
       set best $distance
       set nearest $net
+      set tap [list $x $y]
     }
   }
   if {$nearest eq ""} {
-    utl::error FLW 501 "no register leaf of [$root getName] for [[$pin getInst] getName]"
+    utl::error FLW 501 "no tap on the tree of [$root getName] for [[$pin getInst] getName]"
   }
-  $pin connect $nearest
-  utl::info FLW 502 [format "%s clocked from %s, %.1f um from its nearest flop" [[$pin getInst] getName] \
-    [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  set wrapper [file dirname [[$pin getInst] getName]]
+  set branch [odb::dbNet_create $block $wrapper/clock_branch]
+  set clock_net [odb::dbNet_create $block $wrapper/clock]
+  $branch setSigType CLOCK
+  $clock_net setSigType CLOCK
+  set driver [odb::dbInst_create $block $clock_master $wrapper/clock_tap_buffer]
+  [$driver findITerm A] connect $nearest
+  [$driver findITerm Y] connect $branch
+  $driver setLocation {*}$tap
+  $driver setPlacementStatus PLACED
+  set receiver [odb::dbInst_create $block $clock_master $wrapper/clock_pin_buffer]
+  [$receiver findITerm A] connect $branch
+  [$receiver findITerm Y] connect $clock_net
+  $receiver setLocation $pin_x $pin_y
+  $receiver setPlacementStatus PLACED
+  $pin connect $clock_net
+  utl::info FLW 502 [format "%s clocked from %s, %.1f um from the pin" \
+    [[$pin getInst] getName] [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # aclk balanced to clk
@@ -155,6 +223,10 @@ estimate_parasitics -placement
 # the routed layout and sign-off's corners, read one at a time, have read a
 # few ps worse.
 repair_timing -setup -setup_margin 0
+# The platform bars every *xp* cell, the hold buffers too. Those in RVT are
+# freed for hold repair, since HB4xp67 gives 2.6 times the delay of a BUFx2
+# (34 ps at fast) for 1.4 times its area.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10
 
 source flow/regions.tcl
@@ -174,7 +246,6 @@ foreach corner {slow fast} {
     [mean_clock_arrival clk $corner] [mean_clock_arrival aclk $corner]]
 }
 close $summary
-report_design_area >> $report
 report_tns -digits 1 >> $report
 report_wns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report

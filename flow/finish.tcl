@@ -48,9 +48,9 @@ read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 
 # Timing
+report_design_area
 set report $::env(REPORTS_DIR)/6_final.rpt
-report_design_area > $report
-report_tns -digits 1 >> $report
+report_tns -digits 1 > $report
 report_wns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report

@@ -52,9 +52,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_1_antennas.rpt
 
 # Reports
 estimate_parasitics -global_routing
+report_design_area
 set report $::env(REPORTS_DIR)/5_1_grt.rpt
-report_design_area > $report
-report_tns -digits 1 >> $report
+report_tns -digits 1 > $report
 report_wns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report

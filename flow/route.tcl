@@ -6,17 +6,18 @@ source flow/load.tcl
 
 # Fill and decap
 # Every row is filled, mostly with decap cells, ahead of the router, because
-# decap cells hold M1 that wires added later would run into. RVT keeps their
-# leakage down.
-filler_placement [lsearch -all -inline $::env(FILL_CELLS) *_R]
+# decap cells hold M1 that wires added later would run into. The filler
+# placer wants fillers of every Vt implant in the rows (DPL-0050 with RVT
+# alone), so it gets all three.
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 # Detailed routing
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log \
   -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt
 
@@ -32,8 +33,17 @@ write_spef $::env(RESULTS_DIR)/5_2_route.spef
 read_spef -corner slow $::env(RESULTS_DIR)/5_2_route.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_2_route.spef
 
+report_design_area
 set report $::env(REPORTS_DIR)/5_2_route.rpt
-report_design_area > $report
+set count 0
+if {[file exists $::env(REPORTS_DIR)/5_2_route_drc.rpt]} {
+  set markers [open $::env(REPORTS_DIR)/5_2_route_drc.rpt]
+  set count [regexp -all {violation type} [read $markers]]
+  close $markers
+}
+set summary [open $report w]
+puts $summary "router violations: $count"
+close $summary
 report_tns -digits 1 >> $report
 report_wns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report

@@ -1,10 +1,4 @@
-# Scan chains by location
-# Chain 0 holds the aclk flops and chains 1 to 7 the clk flops, so no chain
-# crosses clocks. The clk flops are cut into seven stripes of equal count from
-# west to east, and each chain runs north to south down one half of its
-# stripe and back up the other, so that both ends lie near the scan pins on
-# the north edge. SDFH has only QN, so every stage inverts: scan_out[i] is
-# scan_in[i] delayed by the chain length and inverted when that is odd.
+# Scan chains, stitched by location on the placed design
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -126,8 +120,12 @@ proc pin_x {name} {
 }
 
 # Chains
-# Stripes go to chains 1 to 7 in the west-to-east order of their pins, so
-# that no two chains cross on their way to the north edge.
+# Chain 0 holds the aclk flops and chains 1 to 7 the clk flops, so no chain
+# crosses clocks and none needs a lockup latch. The clk flops are cut into
+# seven stripes of equal count from west to east, and each chain runs down
+# one half of its stripe and back up the other, so that both ends lie near
+# the scan pins on the north edge. Stripes go to chains in the west-to-east
+# order of their pins, so that no two chains cross on their way there.
 set chains [dict create]
 set aclk_flops [dict get $domains aclk]
 dict set chains 0 [u_order $aclk_flops [expr {[pin_x scan_in\[0\]] < [pin_x scan_out\[0\]]}]]
@@ -151,6 +149,8 @@ for {set stripe 0} {$stripe < $stripe_count} {incr stripe} {
 # Stitching
 # scan_in[i] reaches the first flop through a buffer at the pin. The last
 # flop's QN takes over the buffer that held scan_out[i] at its tie cell.
+# SDFH has only QN, so every stage inverts: scan_out[i] is scan_in[i]
+# delayed by the chain length, and inverted when the length is odd.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# chain order instance, names as in the final netlist"
 puts $report "# scan_out = scan_in delayed by the chain length, inverted when the length is odd"

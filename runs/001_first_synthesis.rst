@@ -9,17 +9,20 @@ slow corner. Synthesis took 4 min 48 s on one core (``1_2_yosys.log``).
 The count below is sign-off's ``logic_cells`` way of counting: every cell of
 the netlist except buffers and ties. We took it from ``1_2_yosys.v``.
 
-================================  ==========  ===================
-Part                              Cells       Area (um2)
-================================  ==========  ===================
-Whole design, LANES = 8           142,627     18,400 of cells
-Buffers and ties                  8,682
-Logic cells, LANES = 8            133,945
-One ``pdl_solver_lane``           10,961      1,430
-Degamma, regamma                  9,421, 9,741
-Registers, gain, apply, current   5,144, 5,624, 4,944, 4,497
-Solver without lanes              6,896
-================================  ==========  ===================
+==================================  ===============  ================
+Part                                Cells            Area (um2)
+==================================  ===============  ================
+Whole design, LANES = 8             142,627          18,400 of cells
+Buffers and ties                    8,682
+Logic cells, LANES = 8              133,945
+One ``pdl_solver_lane``             10,961           1,430
+Degamma and regamma                 9,421 and 9,741
+Registers                           5,144
+Gain                                5,624
+Apply                               4,944
+Current                             4,497
+Solver without lanes                6,896
+==================================  ===============  ================
 
 One lane is about three times the plan's 3,500 cells. The update law has
 seven multiplies per tile (two for the tolerance interpolation, ``a * e``,

@@ -2,12 +2,15 @@ Runs
 ====
 
 Every run that decided something has a record beside this table. WNS and TNS
-are setup at the slow corner in ps, hold at the fast corner. A dash means the
-run did not reach the stage that gives the figure.
+are setup at the slow corner in ps, hold at the fast corner, all from the
+flow's own reports unless the record says otherwise. A dash means the run did
+not reach the stage that gives the figure.
 
-====  ==============================  ===========  ======  ========  ======  ========  =====  ============
-Run   Purpose                         Stage        WNS     TNS       Hold    Overflow  DRC    Cell area
-====  ==============================  ===========  ======  ========  ======  ========  =====  ============
-001   First synthesis, LANES = 8      synthesis    --      --        --      --        --     18,400 um2
-002   LANES = 2 through placement     placement    -1.6    -1.6      --      --        --     9,650 um2
-====  ==============================  ===========  ======  ========  ======  ========  =====  ============
+====  ==============================  ==============  ======  ========  ======  ========  =====  ============
+Run   Purpose                         Stage           WNS     TNS       Hold    Overflow  DRC    Cell area
+====  ==============================  ==============  ======  ========  ======  ========  =====  ============
+001   First synthesis, LANES = 8      synthesis       --      --        --      --        --     18,400 um2
+002   LANES = 2 through placement     placement       -1.6    -1.6      --      --        --     9,650 um2
+003   Function checks in sign-off     --              --      --        --      --        --     --
+004   Frozen RTL, back end            global route    0       0         +10.0   0         --     10,439 um2
+====  ==============================  ==============  ======  ========  ======  ========  =====  ============
