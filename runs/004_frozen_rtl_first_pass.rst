@@ -46,8 +46,7 @@ Detailed routing was still running when this record was written; its figures
 and sign-off's follow in the next record.
 
 The back-end scripts were still being edited while this run went through
-them. The clock-tree stage ran the version of ``flow/cts.tcl`` committed in
-9ad572d; the detailed-route stage ran an intermediate edit of
-``flow/route.tcl`` that is not committed as such (the checksum file of the
-run holds its hash), so a rebuild from the committed scripts may differ from
-this run in detailed routing.
+them. The clock-tree and detailed-route stages ran intermediate edits of
+``flow/cts.tcl`` and ``flow/route.tcl`` that are not committed as such (the
+run's checksum files hold their hashes), so a rebuild from the committed
+scripts may differ from this run after placement.
