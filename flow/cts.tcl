@@ -14,9 +14,8 @@ estimate_parasitics -placement
 repair_design
 
 # SRAM clock pins off the tree
-# The tree builder gives macros a tree of their own, which clocked the SRAMs
-# well ahead of their registers, so their pins are hung on the register tree
-# once it is built.
+# The tree builder would put the SRAMs on the tree of the clock gates, so
+# their pins are taken off here and hung on the ungated tree further down.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
