@@ -449,7 +449,9 @@ module model_tb;
       check(model.gain_at(4095, y) == model.gain_at(160, y), $sformatf("right edge clamps on line %0d", y));
     end
     for (int x = 0; x < 256; x += 17) begin
-      check(model.gain_at(x, 2047) == model.gain_at(x, 96), $sformatf("bottom edge clamps at column %0d", x));
+      check(model.gain_at(x, 99) == model.gain_at(x, 96), $sformatf("bottom edge clamps at column %0d", x));
+      check(model.gain_at(x, 2047) == model.gain_at(4095, 2047),
+            $sformatf("below the window column %0d takes the last tile", x));
     end
     // y = 40: ty0 0, ty1 1, fy 8; x = 4095: tx0 = tx1 = 2
     check(model.gain_at(4095, 40) == 16'((((longint'(20000 + 97 * 2) * 56 + longint'(20000 + 97 * 50) * 8 + 32) >> 6)
