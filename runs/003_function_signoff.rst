@@ -45,3 +45,9 @@ channel's current product stuck at 0, one bit of the contrast-sensitivity
 mux stuck at 1, and the accumulator's last-line flag of a finished segment
 stuck at 1. None was given a better test yet. The bench takes 21 to 64 s of
 wall time in sign-off depending on the machine's load.
+
+A later run programmed odd current weights in every test (``0x00375B29``
+instead of the default ``0x00404040``, whose low product bits are always
+zero). The current-product survivor was then caught, and two survivors remain:
+a low bit of one contrast-sensitivity knot in the lane's interpolation, and the
+accumulator's last-line flag stuck at 1.

@@ -953,6 +953,8 @@ module pilchard_dpl_tb;
       reg_write(ADDR_ACTIVE_HEIGHT, height);
       reg_write(ADDR_SOLVE_LINE, solve_line);
       reg_write(ADDR_DEADLINE_LINE, deadline_line);
+      // Odd weights, so that the low bits of every current product matter
+      reg_write(ADDR_CURRENT_WEIGHTS, 32'h0037_5B29);
     endtask
 
     // current total of one frame at unity attenuation, from the model's tables and weights
