@@ -34,7 +34,7 @@ Figures are from the commits named in the table and from the runs recorded in
 | 1 pixel per cycle, sustained | 1.0 (`FIGURE pixels_per_cycle`) | sign-off bench, `+test=workload`, commit 1a3d908 |
 | Pixel latency exactly 16 cycles | 16 (`FIGURE latency_cycles`) | sign-off bench, `+test=workload`, commit 1a3d908 |
 | Full 47 x 29 solve within 51,200 cycles | 23,296 (`FIGURE solve_cycles`) | sign-off bench, `+test=solve_full`, commit 1a3d908 |
-| Bench, coverage (90% lines and branches), mutants | PASS, PASS, PASS (3 survivors within the bars) | `signoff run --only lock,design,bench,coverage,mutants`, commit 1a3d908, run 003 |
+| Bench, coverage (90% lines and branches), mutants | PASS, PASS, PASS (2 survivors within the bars) | `signoff run --only lock,design,bench,coverage,mutants`, commit 620fa46, run 003 |
 | `clk` 946.9 ps at SS, setup | met at placement (+30.2 ps), clock trees and global route (+6.2 ps), estimated parasitics | run 004, flow reports |
 | Hold at SS and FF | +10.0 ps after global route, estimated parasitics | run 004, flow reports |
 | Sign-off timing with extracted parasitics | not yet run | |
@@ -131,7 +131,9 @@ Open (see `signoff/pending`):
   and a `clk` spread of 127.7 ps at SS in the project's own clock report.
 - The hand-off LEF does not yet leave the keep-out corner free of
   obstructions.
-- Three mutants survive (within the bars) and have no better test yet.
+- Two mutants survive (within the bars) and have no better test yet: a low bit
+  of one contrast-sensitivity knot in the lane interpolation, and the
+  accumulator's last-line flag stuck at 1.
 - The locked `cells = 100000` states twice the planned size; the item is
   listed under `limits_cells`.
 - The line-start and frame-start rule of the stream must be confirmed with the
