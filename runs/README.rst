@@ -13,4 +13,5 @@ Run   Purpose                         Stage           WNS     TNS       Hold    
 002   LANES = 2 through placement     placement       -1.6    -1.6      --      --        --     9,650 um2
 003   Function checks in sign-off     --              --      --        --      --        --     --
 004   Frozen RTL, back end            global route    0       0         +10.0   0         --     10,439 um2
+005   Detailed route of run 004       detailed route  --      --        --      --        7,084  --
 ====  ==============================  ==============  ======  ========  ======  ========  =====  ============

@@ -37,7 +37,7 @@ Figures are from the commits named in the table and from the runs recorded in
 | Bench, coverage (90% lines and branches), mutants | PASS, PASS, PASS (2 survivors within the bars) | `signoff run --only lock,design,bench,coverage,mutants`, commit 620fa46, run 003 |
 | `clk` 946.9 ps at SS, setup | met at placement (+30.2 ps), clock trees and global route (+6.2 ps), estimated parasitics | run 004, flow reports |
 | Hold at SS and FF | +10.0 ps after global route, estimated parasitics | run 004, flow reports |
-| Sign-off timing with extracted parasitics | not yet run | |
+| Sign-off timing with extracted parasitics | not run: detailed routing stopped with 7,084 router violations | run 005 |
 | Outline 2:1 at 53% starting utilization | core 246.24 x 123.12 um, 53.0% | run 004, `check-floorplan` PASS |
 | Keep-out 24 x 24 um, no cells, no M1 to M7 | placement blockage and M1 to M7 routing blockages; `check-floorplan` PASS at placement | run 004 |
 | Signals on M1 to M7, M8 and M9 power only | global route on M2 to M7, no overflow | run 004 |
@@ -120,10 +120,12 @@ Closed:
 
 Open (see `signoff/pending`):
 
-- Detailed routing, fill, GDS and the hand-off views of the frozen RTL had not
-  finished at this commit, so the layout, timing, power, IR, DRC and LVS
-  checks of sign-off have not run on it, and `doc/layout.png` shows the
-  design after the clock trees (drawn by `scripts/layout_picture.py`).
+- Detailed routing of the frozen RTL did not converge in time and was stopped
+  after three iterations with 7,084 router violations, mostly end-of-line and
+  spacing on M2 and M3 (run 005). No routed database, GDS or hand-off views
+  exist yet, so sign-off's layout, timing, power, IR, DRC and LVS checks have
+  not run on this design, and `doc/layout.png` shows the design after the
+  clock trees (drawn by `scripts/layout_picture.py`).
 - Gate-level simulation of the synthesized netlist fails `+test=resets`: a
   `clk` reset that cuts a debug write leaves a word that is neither the old
   nor the new value. The RTL passes the same run. Not traced yet.
