@@ -8,11 +8,12 @@ source flow/load.tcl
 # Signals and clocks stay on M2 to M7, and M8 and M9 carry only the grid.
 # The keep-out's routing blockages on M1 to M7 come with the floorplan.
 source $::env(FASTROUTE_TCL)
-# The stock 25% reserve left single-track overflow in a few cells of the band
-# south of the SRAM cluster, where the read buses leave the macros, while the
-# layers average 25% use. A 15% reserve clears it and leaves the rest to the
-# detailed router.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+# Reserves per layer: the detailed router could not clear M2 and M3 when the
+# global router filled them to a 15% reserve (run 005), so those keep more
+# room and the upper layers, used below a quarter, take the long wires.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.10
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

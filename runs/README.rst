@@ -14,4 +14,5 @@ Run   Purpose                         Stage           WNS     TNS       Hold    
 003   Function checks in sign-off     --              --      --        --      --        --     --
 004   Frozen RTL, back end            global route    0       0         +10.0   0         --     10,439 um2
 005   Detailed route of run 004       detailed route  --      --        --      --        7,084  --
+006   Per-layer routing reserves      global route    0       0         +10.0   0         --     --
 ====  ==============================  ==============  ======  ========  ======  ========  =====  ============

@@ -122,7 +122,10 @@ Open (see `signoff/pending`):
 
 - Detailed routing of the frozen RTL did not converge in time and was stopped
   after three iterations with 7,084 router violations, mostly end-of-line and
-  spacing on M2 and M3 (run 005). No routed database, GDS or hand-off views
+  spacing on M2 and M3 (run 005). Global routing with larger reserves on M2
+  and M3 and smaller ones above (run 006, now in `flow/global_route.tcl`) has
+  no overflow and takes 19% and 12% of the demand off M2 and M3; detailed
+  routing of it has not been run. No routed database, GDS or hand-off views
   exist yet, so sign-off's layout, timing, power, IR, DRC and LVS checks have
   not run on this design, and `doc/layout.png` shows the design after the
   clock trees (drawn by `scripts/layout_picture.py`).
