@@ -21,13 +21,12 @@ that decided something.
 **Not signed off.** SIGNOFF PASS has not been reached. The open items stand in
 `signoff/pending`, each with its figure and cause, and are summarised below.
 
-RTL freeze: the RTL is frozen at the commit that follows the README's
-"RTL freeze" line in the history (`git log --grep 'RTL freeze'`). From then on
-CI also runs coverage, and every RTL change needs a reason from a report, a
-review or a failing test in its commit message.
+RTL freeze: commit 1a3d908. From then on CI also runs coverage, and every RTL
+change needs a reason from a report, a review or a failing test in its commit
+message. No RTL change has been made since.
 
 Figures are from the commits named in the table and from the runs recorded in
-`runs/` (build of the frozen RTL, run 004).
+`runs/` (build of the frozen RTL, runs 004 to 006).
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
