@@ -13,11 +13,76 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Grid vias past a stripe's end
+# An M7 stripe that ends at the keep-out inside an M8 strap leaves pdngen's
+# via array hanging over the stripe's end (the deck's V7.AUX.1). Grid vias
+# from V5 up whose cuts are not inside both of their metals are removed.
+proc inside {box boxes} {
+  foreach other $boxes {
+    if {[$box xMin] >= [$other xMin] && [$box xMax] <= [$other xMax] &&
+        [$box yMin] >= [$other yMin] && [$box yMax] <= [$other yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  array unset wires
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend wires([[$box getTechLayer] getName]) $box
+      }
+    }
+  }
+  set hanging {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      lassign [$box getViaXY] via_x via_y
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if {[$layer getType] ne "CUT" || [[$layer getLowerLayer] getRoutingLevel] < 5} {
+          continue
+        }
+        set cut [odb::Rect]
+        $cut init [expr {[$shape xMin] + $via_x}] [expr {[$shape yMin] + $via_y}] \
+          [expr {[$shape xMax] + $via_x}] [expr {[$shape yMax] + $via_y}]
+        foreach metal [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+          set metal_name [$metal getName]
+          if {[info exists wires($metal_name)] && ![inside $cut $wires($metal_name)]} {
+            lappend hanging $box
+          }
+        }
+      }
+    }
+  }
+  foreach box [lsort -unique $hanging] {
+    lassign [$box getViaXY] via_x via_y
+    utl::info FLW 710 [format "removed grid via on %s at (%.3f, %.3f)" $name \
+      [expr {double($via_x) / $dbu}] [expr {double($via_y) / $dbu}]]
+    odb::dbSBox_destroy $box
+  }
+}
+
 # Detailed routing
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# A marker report after every iteration shows where the router is stuck
+# while it still runs.
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \
+  -drc_report_iter_step 1 \
   -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas.rpt
 
