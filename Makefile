@@ -108,8 +108,9 @@ check-keepout: $(BUILD)/6_final.odb
 vt-census: $(BUILD)/6_final.odb
 	DATABASE=$< openroad -exit -no_init -no_splash scripts/vt_census.tcl
 
-clock-tree: $(BUILD)/4_cts.odb
-	DATABASE=$< MAX_SKEW_PS=60 MAX_BALANCE_PS=30 openroad -exit -no_init -no_splash scripts/clock_tree.tcl
+clock-tree: $(BUILD)/6_final.odb
+	DATABASE=$< SPEF=$(BUILD)/6_final.spef MAX_SKEW_PS=60 MAX_BALANCE_PS=30 \
+		openroad -exit -no_init -no_splash scripts/clock_tree.tcl
 
 scan-shift: $(BUILD)/6_final.odb
 	tclsh scripts/scan_shift.tcl -netlist $(BUILD)/6_final.v -chains $(BUILD)/reports/scan_chains.txt
