@@ -302,6 +302,7 @@
       check_status();
       reg_write(map_address(5), 32'h1234_5678);
       reg_write(map_address(4), 32'h0BAD_F00D);
+      reg_write(map_address(6), 32'h6666_0006);
       reset_debug_read(5, 32'h1234_5678);
       read_expect(map_address(5), 32'h1234_5678);
       if (read_accept_cycles[0] - clk_reset_rise > 2 * (RESET_READY_CYCLES + 1) + 2) fail("ARREADY late after rst_n");
