@@ -52,3 +52,10 @@ reason = "in scan shift the tester holds both resets inactive; the synchronizer 
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "AXI4-Lite transfers here are whole 32-bit words, so the byte address bits are not decoded"
+
+# Synthesis maps this delay line as a memory and names its flops by position,
+# not by the declared stage (2 to 15), so equal names would pair different
+# stages. The line's output is compared by the random runs.
+[[retimed]]
+registers = ["u_frame_timing.raw_pipe*"]
+reason = "synthesis renames the flops of the raw-code delay line (an unpacked array based at stage 2) by position, so their names collide with other stages of the RTL"
