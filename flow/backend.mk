@@ -3,7 +3,7 @@
 
 VIEWS := $(BUILD)/views
 
-.PHONY: cts grt route finish gds views
+.PHONY: cts grt route eco finish gds views
 
 # Stage inputs by content
 $(BUILD)/sums/cts: $(BUILD)/3_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/regions.tcl \
@@ -17,7 +17,11 @@ $(BUILD)/sums/grt: $(BUILD)/4_cts.odb flow/global_route.tcl flow/regions.tcl flo
 $(BUILD)/sums/route: $(BUILD)/5_1_grt.odb flow/route.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
-$(BUILD)/sums/finish: $(BUILD)/5_2_route.odb flow/finish.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
+$(BUILD)/sums/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/regions.tcl flow/load.tcl \
+		$(CONSTRAINTS) $(SETTINGS) FORCE
+	$(checksum)
+
+$(BUILD)/sums/finish: $(BUILD)/5_3_eco.odb flow/finish.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
 $(BUILD)/sums/gds: $(BUILD)/6_final.def $(SETTINGS) FORCE
@@ -44,6 +48,14 @@ route: $(BUILD)/5_2_route.odb
 
 $(BUILD)/5_2_route.odb: $(BUILD)/sums/route
 	$(ORFS) run RUN_SCRIPT=flow/route.tcl RUN_LOG_NAME_STEM=5_2_route
+
+# Timing repair and the router's last markers, on the routed database
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/sums/eco
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+
+$(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb ;
 
 # Final database, netlist, DEF and parasitics
 finish: $(BUILD)/6_final.odb

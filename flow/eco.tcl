@@ -1,0 +1,146 @@
+# Timing repair on the routed database, with its extracted parasitics
+
+set ::clock_tree_built 1
+set stage_input $::env(RESULTS_DIR)/5_2_route.odb
+source flow/load.tcl
+read_spef -corner slow $::env(RESULTS_DIR)/5_2_route.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_2_route.spef
+
+set report $::env(REPORTS_DIR)/5_3_eco.rpt
+report_worst_slack -max -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+
+proc common_items {first second} {
+  foreach item $first {
+    set seen($item) 1
+  }
+  set common {}
+  foreach item $second {
+    if {[info exists seen($item)]} {
+      lappend common $item
+    }
+  }
+  return $common
+}
+
+# Cells and connections before the repair
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [[$inst getMaster] getName]
+}
+proc pins_of {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set connected([$net getName]) [pins_of $net]
+  }
+}
+
+# Repair
+# Fill comes out so that new and resized cells find room, and is placed again
+# ahead of the router. The count of fillers that come back unchanged is
+# reported, because a changed filler next to a routed pin can break spacing.
+set fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fill "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+  }
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+# The hold buffers of the global-route stage, freed again.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 5
+
+# Only new and resized cells move
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+source flow/regions.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of the nets whose pins changed
+# A net goes back to the router when a pin joined or left it, or when one of
+# its cells is new or resized.
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists connected($name)] || $connected($name) ne [pins_of $net]} {
+    lappend nets $net
+  }
+}
+# The nets of the router's last markers are routed again as well.
+set markers [open $::env(REPORTS_DIR)/5_2_route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $markers]] {
+  set net [$block findNet [string map {\\ {}} $name]]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    lappend nets $net
+  }
+}
+close $markers
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 720 "[llength $changed] cells added or resized, [llength $nets] nets to route again"
+global_route -end_incremental
+
+filler_placement $::env(FILL_CELLS)
+set refill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend refill "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+  }
+}
+set same [llength [common_items $fill $refill]]
+utl::info FLW 721 "$same of [llength $refill] fillers are as they were before the repair ([llength $fill])"
+global_connect
+check_placement -verbose
+
+detailed_route \
+  -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -verbose 1
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+
+# Timing after the repair
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco.spef
+read_spef -corner slow $::env(RESULTS_DIR)/5_3_eco.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_3_eco.spef
+report_worst_slack -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
