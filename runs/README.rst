@@ -15,4 +15,6 @@ Run   Purpose                         Stage           WNS     TNS       Hold    
 004   Frozen RTL, back end            global route    0       0         +10.0   0         --     10,439 um2
 005   Detailed route of run 004       detailed route  --      --        --      --        7,084  --
 006   Per-layer routing reserves      global route    0       0         +10.0   0         --     --
+007   Rebuild, detailed route         sign-off        -42.1   -181.5    +2.4    0         2      11,157 um2
+008   Repair on the routed database   repair          +17.9   0         +5.1    --        --     --
 ====  ==============================  ==============  ======  ========  ======  ========  =====  ============

@@ -8,7 +8,7 @@ panel under its current budget, and applies both to the next frame with a fixed
 16-cycle pixel latency. The block has two solver lanes, six SRAMs and about
 70,000 logic cells, and it is laid out flat.
 
-![Layout after the clock trees, run 004](doc/layout.png)
+![Routed layout, run 007](doc/layout.png)
 
 The specification (`doc/specification.rst`) gives every number and rule of the
 function, the floorplan and the power grid. The ports and registers are in
@@ -18,33 +18,44 @@ that decided something.
 
 ## Status
 
-**Not signed off.** SIGNOFF PASS has not been reached. The open items stand in
-`signoff/pending`, each with its figure and cause, and are summarised below.
+**Not signed off.** The whole sign-off run on the routed block (run 007) ends
+in SIGNOFF FAIL on three checks: setup at SS misses by 42.1 ps on 12 endpoints,
+87 pins exceed the 320 ps slew limit at SS, and the router left two M4 spacing
+markers at SRAM data pins. Each stands in `signoff/pending` with its figure and
+cause. A repair stage on the routed database (`flow/eco.tcl`, run 008) fixes
+the first two in its own reports, but its detailed route has not finished yet.
 
 RTL freeze: commit 1a3d908. From then on CI also runs coverage, and every RTL
 change needs a reason from a report, a review or a failing test in its commit
 message. No RTL change has been made since.
 
-Figures are from the commits named in the table and from the runs recorded in
-`runs/` (build of the frozen RTL, runs 004 to 006).
+Unless the table says otherwise, figures come from the whole sign-off run of
+run 007 (`signoff run signoff/pilchard_dpl.toml -D build=build/route7`), on the
+routed database of the scripts at commit 07eb5a3 before the repair stage, and
+from the own checks on the same database.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
-| 1 pixel per cycle, sustained | 1.0 (`FIGURE pixels_per_cycle`) | sign-off bench, `+test=workload`, commit 1a3d908 |
-| Pixel latency exactly 16 cycles | 16 (`FIGURE latency_cycles`) | sign-off bench, `+test=workload`, commit 1a3d908 |
-| Full 47 x 29 solve within 51,200 cycles | 23,296 (`FIGURE solve_cycles`) | sign-off bench, `+test=solve_full`, commit 1a3d908 |
-| Bench, coverage (90% lines and branches), mutants | PASS, PASS, PASS (2 survivors within the bars) | `signoff run --only lock,design,bench,coverage,mutants`, commit 620fa46, run 003 |
-| `clk` 946.9 ps at SS, setup | met at placement (+30.2 ps), clock trees and global route (+6.2 ps), estimated parasitics | run 004, flow reports |
-| Hold at SS and FF | +10.0 ps after global route, estimated parasitics | run 004, flow reports |
-| Sign-off timing with extracted parasitics | not run: detailed routing stopped with 7,084 router violations | run 005 |
-| Outline 2:1 at 53% starting utilization | core 246.24 x 123.12 um, 53.0% | run 004, `check-floorplan` PASS |
-| Keep-out 24 x 24 um, no cells, no M1 to M7 | placement blockage and M1 to M7 routing blockages; `check-floorplan` PASS at placement | run 004 |
-| Signals on M1 to M7, M8 and M9 power only | global route on M2 to M7, no overflow | run 004 |
-| Static IR drop within 3% per rail | 1.7% VDD, 1.6% VSS (estimate: flow's own analysis, assumed activity, typical-only SRAM views) | floorplan run, specification section Power grid |
-| SLVT at most 32%, RVT at least 35% | 16.9% SLVT, 60.8% RVT at global route, before recovery | run 004, `scripts/vt_census.tcl` |
-| Leakage at TT | 955 uW, of which 773 uW SRAMs (estimate from typical-only models) | run 004, `scripts/vt_census.tcl` |
-| Size | 69,800 logic cells (LANES = 2, chosen by the plan's rule) | run 004 synthesis |
-| Full scan, 8 chains, clock gating | 8 chains (388 `aclk` flops in chain 0, 1,382 or 1,383 in chains 1 to 7), 248 clock gates | run 004 |
+| 1 pixel per cycle, sustained | 1.0 (`FIGURE pixels_per_cycle`) | sign-off bench, `+test=workload` |
+| Pixel latency exactly 16 cycles | 16 (`FIGURE latency_cycles`) | sign-off bench, `+test=workload` |
+| Full 47 x 29 solve within 51,200 cycles | 23,296 (`FIGURE solve_cycles`) | sign-off bench, `+test=solve_full` |
+| Bench, coverage (90% lines and branches), mutants | BENCH_RESULT | sign-off |
+| Gate-level simulation, synthesized and final netlists | PASS, 24 of 24 runs | sign-off `gatesim` |
+| Equivalence with the synthesized netlist and the RTL | PASS, PASS (1 of 31,138 points on random cycles) | sign-off `equiv`, `rtl` |
+| `clk` 946.9 ps at SS, setup, with 5% OCV | missed by 42.1 ps on 12 of 20,950 endpoints (TNS -181.5 ps) | sign-off `slack` |
+| Hold at SS and FF | met, +2.4 ps worst | sign-off `slack` |
+| Slew, capacitance, fanout | 87 pins over 320 ps at SS (worst 380 ps), 14 at TT, 27 at FF; capacitance met | sign-off `electrical` |
+| Routing, DRC, LVS | 2 M4 spacing markers; DRC PASS (68 windows drawn of 338); LVS PASS | sign-off `routing`, `drc`, `lvs` |
+| Outline 2:1 at 53% starting utilization | core 246.24 x 123.12 um, 53.0% at the floorplan, 56% after routing | `check-floorplan`, flow report |
+| Keep-out 24 x 24 um, no cells, no M1 to M7 | PASS, nothing in it | `check-keepout` |
+| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 532,196 um | sign-off `routing` |
+| Power on the workload | 59.6 mW at TT, of which 39.9 mW SRAMs (estimate) | sign-off `power` |
+| Static IR drop within 3% per rail | 0.59% (4.1 mV), fed over the 23 M9 pins of each rail | sign-off `ir` |
+| SLVT at most 32%, RVT at least 35% | 16.9% SLVT, 60.8% RVT | `vt-census` |
+| Leakage at TT | 955 uW, of which 773 uW SRAMs (estimate from typical-only models) | `vt-census` |
+| Clock trees | `clk` 268.5 to 412.8 ps at SS (spread 144.3 ps over all 9,684 sinks, SRAM pins early on purpose), `aclk` 11.0 ps spread, means 31.7 ps apart | `clock-tree` |
+| Size | 70,258 logic cells (LANES = 2, chosen by the plan's rule) | sign-off `size` |
+| Full scan, 8 chains, clock gating | 8 chains (388 `aclk` flops in chain 0, 1,382 or 1,383 in chains 1 to 7) flushed in simulation; 248 clock gates | `scan-shift`, run 004 |
 
 ## Tools
 
@@ -111,30 +122,29 @@ Closed:
 - Reference model with its self-test, and the generators of the dither rule
   and of the test curves.
 - The whole RTL at full size, frozen; the testbench's twelve runs, coverage
-  and mutants pass in sign-off.
-- Constraints for `func` and `shift`, the flow through placement with
-  scan flops and clock gates, and sign-off's early run on the placed
-  database (SIGNOFF PARTIAL, every judged check passing).
-- Scan chains, clock trees and global routing without overflow.
+  and mutants pass in sign-off, and so does gate-level simulation of both
+  netlists.
+- Constraints for `func` and `shift`, scan chains, clock trees, global and
+  detailed routing, GDS, and a whole sign-off run (run 007) in which every
+  check but `slack`, `electrical` and `routing` passes.
+- The own checks on the routed database, but for the clock spread below.
 
 Open (see `signoff/pending`):
 
-- Detailed routing of the frozen RTL did not converge in time and was stopped
-  after three iterations with 7,084 router violations, mostly end-of-line and
-  spacing on M2 and M3 (run 005). Global routing with larger reserves on M2
-  and M3 and smaller ones above (run 006, now in `flow/global_route.tcl`) has
-  no overflow and takes 19% and 12% of the demand off M2 and M3; detailed
-  routing of it has not been run. No routed database, GDS or hand-off views
-  exist yet, so sign-off's layout, timing, power, IR, DRC and LVS checks have
-  not run on this design, and `doc/layout.png` shows the design after the
-  clock trees (drawn by `scripts/layout_picture.py`).
-- Gate-level simulation of the synthesized netlist fails `+test=resets`: a
-  `clk` reset that cuts a debug write leaves a word that is neither the old
-  nor the new value. The RTL passes the same run. Not traced yet.
-- Clock-pin slew of up to 421 ps on the flops behind one solver clock gate,
-  and a `clk` spread of 127.7 ps at SS in the project's own clock report.
-- The hand-off LEF does not yet leave the keep-out corner free of
-  obstructions.
+- Setup at SS misses by 42.1 ps on 12 endpoints of the solver's step logic,
+  behind an INVx1 that drives 18.9 fF, and 87 pins exceed the slew limit at
+  SS. The repair stage (`flow/eco.tcl`) sized 9 cells and added 31 slew
+  buffers and 8 hold buffers on run 007's database, which in its own report
+  leaves setup at +17.9 ps and hold at +5.1 ps; its detailed route was
+  stopped by the machine's memory limit the first time, and the second
+  attempt (run 008) had not finished when these figures were taken.
+- Two M4 spacing markers between a wire and an SRAM data pin
+  (`atten_rdata[0]`, `atten_rdata[64]`), which the repair stage routes again.
+- The `clk` tree spreads 144.3 ps at SS over all sinks (the project's limit is
+  60 ps), partly because the SRAM clock pins are hung early on purpose, and
+  the `aclk` tree's mean insertion delay is 31.7 ps from `clk`'s (limit 30).
+- The hand-off views (`make views`) have not been built from a routed
+  database yet.
 - Two mutants survive (within the bars) and have no better test yet: a low bit
   of one contrast-sensitivity knot in the lane interpolation, and the
   accumulator's last-line flag stuck at 1.
