@@ -45,3 +45,45 @@ and two markers left, both M4 spacing between a wire and an SRAM data pin
 ``u_solver/step_chunk[0][2]``, whose inverter (INVx1) drove 18.9 fF with a
 296 ps slew, and 31 nets over the 320 ps slew limit. Those were left for the
 repair stage on the routed database (run 008).
+
+Sign-off
+--------
+
+The repair stage did not exist yet, so the final database, GDS and views of
+this run were made in a copy of the build (``build/route7``) whose finish stage
+read the routed database directly. The whole sign-off run on it (``signoff
+run signoff/pilchard_dpl.toml -D build=build/route7 --record``) took 26
+minutes at 5 jobs and ended in SIGNOFF FAIL with 25 checks passing, five not
+applicable and three failing:
+
+===========  ===============================================================
+Check        Result
+===========  ===============================================================
+slack        setup/func/SS -42.1 ps, 12 of 20,950 endpoints, TNS -181.5 ps;
+             hold met (+2.4 ps)
+electrical   slew over 320 ps on 87 pins at SS, 14 at TT, 27 at FF, in both
+             modes
+routing      the router's two M4 spacing markers at the SRAM data pins
+===========  ===============================================================
+
+Power on the workload was 59.6 mW at TT (39.9 mW in the SRAMs, from their
+Liberty and the specification's per-macro figures), and the static drop
+0.59% (4.1 mV) with each rail fed over its 23 M9 pins. DRC passed on the 68
+windows that the deck drew of 338, LVS (a trace of metal and vias to the cell
+pins, since the kit has no LVS deck) passed, and so did gatesim on both
+netlists, equiv, rtl, crossings and the clock, port and constraint checks.
+
+The own checks on the same database: ``check-keepout``, ``vt-census``
+(16.9% SLVT, 60.8% RVT, 955 uW leakage at TT) and ``scan-shift`` (all eight
+chains flushed) passed. ``clock-tree`` failed, with a ``clk`` spread of
+144.3 ps at SS and 95.1 ps at FF over all sinks against the project's 60 ps,
+and the ``aclk`` mean 31.7 ps from ``clk``'s at SS against 30 ps.
+
+=========  =========  =========  =========  =========
+Clock      Corner     Minimum    Mean       Maximum
+=========  =========  =========  =========  =========
+clk        SS         268.5      337.5      412.8
+aclk       SS         364.5      369.2      375.5
+clk        FF         164.8      203.2      259.9
+aclk       FF         212.5      215.8      220.4
+=========  =========  =========  =========  =========

@@ -128,6 +128,11 @@ Closed:
   detailed routing, GDS, and a whole sign-off run (run 007) in which every
   check but `slack`, `electrical` and `routing` passes.
 - The own checks on the routed database, but for the clock spread below.
+- Hand-off views of run 007's database (`make views`): an abstract whose
+  obstructions on M1 to M7 leave the keep-out corner free, Liberty models at
+  SS, TT and FF written one corner a session (`pix_out_de` clock-to-output
+  467, 343 and 272 ps for the smallest load), the netlist, SPEF, GDS and each
+  mode's SDC.
 
 Open (see `signoff/pending`):
 
@@ -143,8 +148,6 @@ Open (see `signoff/pending`):
 - The `clk` tree spreads 144.3 ps at SS over all sinks (the project's limit is
   60 ps), partly because the SRAM clock pins are hung early on purpose, and
   the `aclk` tree's mean insertion delay is 31.7 ps from `clk`'s (limit 30).
-- The hand-off views (`make views`) have not been built from a routed
-  database yet.
 - Two mutants survive (within the bars) and have no better test yet: a low bit
   of one contrast-sensitivity knot in the lane interpolation, and the
   accumulator's last-line flag stuck at 1.
