@@ -53,7 +53,7 @@ The repair stage did not exist yet, so the final database, GDS and views of
 this run were made in a copy of the build (``build/route7``) whose finish stage
 read the routed database directly. The whole sign-off run on it (``signoff
 run signoff/pilchard_dpl.toml -D build=build/route7 --record``) took 26
-minutes at 5 jobs and ended in SIGNOFF FAIL with 25 checks passing, five not
+minutes at 5 jobs and ended in SIGNOFF FAIL with 25 checks passing, six not
 applicable and three failing:
 
 ===========  ===============================================================

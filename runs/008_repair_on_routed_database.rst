@@ -30,8 +30,9 @@ the 100,357 fillers placed again, 100,279 came back as they were.
 
 The first attempt was killed by the kernel for memory after 35 minutes, in
 the router's second iteration, because a sign-off run shared the machine; the
-router's iteration over the whole block then needed 34 GB. The router's first
-iteration had ended with 3,141 markers, most of them M1 and M2 spacing around
-the changed nets. The second attempt started at 01:22 with the machine
-otherwise idle but for the end of run 007's sign-off; its result is not part
-of this record yet, so nothing here has been judged by sign-off.
+router's pass over the whole block needed 34 GB. Its first iteration had ended
+with 3,141 markers, most of them M1 and M2 spacing around the changed nets. A
+second attempt was started on an otherwise idle machine. Its result is not
+part of this record, so nothing here has been judged by sign-off, and the
+final database, GDS and sign-off figures of the README still come from run
+007.
