@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; the ceiling is twice that
-cells = 100000
+# planned size: about 70,000 logic cells at two solver lanes, the fewest
+# that the specification allows, as the first synthesis counted them
+cells = 70000
 
 [limits]
 ir_drop_pct = 3.0
@@ -94,3 +95,8 @@ max = 16
 [[goal]]
 figure = "bench_solve_cycles"
 max = 51200
+
+# outline at RTL freeze: a 2:1 die around a core at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32500
