@@ -68,6 +68,16 @@
       start_up();
       load_curves();
 
+      // Tolerance knots with bit 0 inverted. A stuck low bit of an odd knot of the standard
+      // curve changes no solve.
+      for (int knot = 0; knot <= 32; knot++) begin
+        slots.push_back(knot);
+        values.push_back(32'(CSF_TOLERANCE[knot] ^ 16'd1));
+      end
+      write_slots(ADDR_CSF, slots, values);
+      slots = {};
+      values = {};
+
       // records of every slot, the padding column full of junk
       for (int slot = 0; slot < SLOTS; slot++) begin
         logic [31:0] record = hash(slot, 3, 5, 7);
@@ -95,6 +105,9 @@
       write_slots(atten_address(1, 0), slots, values);
 
       reg_write(ADDR_BUDGET, 32'(total * 55 / 100));
+      // The floor sits below the error bound of the brightest tiles, so their tolerance sets
+      // their attenuation.
+      reg_write(ADDR_FLOOR, 8192);
       reg_write(ADDR_IRQ_ENABLE, 32'h2);
       clear_status();
 
@@ -204,6 +217,7 @@
     task test_resets();
       frame_plan_t enabled;
       frame_plan_t bypassed;
+      int slots [$];
       logic [31:0] value;
       logic [1:0] response;
       int released;
@@ -227,6 +241,10 @@
       reg_check(ADDR_FRAME_COUNT);
       reg_check(ADDR_SCALE);
       check_status(STATUS_ALL_MASK);
+
+      // The reset cut tile row 0 before its last line, so the map keeps frame 1's records.
+      grid_slots(2, 4, slots);
+      check_slots(ADDR_POWER_MAP, slots);
       wait_vblank(2, 72);
       reg_write(ADDR_SEED_HI, 0);
       wait_deadline(3, 72, 3);
