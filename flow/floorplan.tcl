@@ -16,7 +16,8 @@ source flow/scan_swap.tcl
 # The core is sized for the starting utilization of cells and macros, twice
 # as wide as tall. Its height is a multiple of 2.16 um, the common pitch of
 # rows (0.27) and M4 tracks (0.048), so that SRAMs flush with the north edge
-# have their pins on track.
+# have their pins on track. The die is twice as wide as tall too, so the
+# east and west margins are twice the north and south ones.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,15 +35,16 @@ set grid 2.16
 set core_height [expr {round(sqrt($core_target * $::env(CORE_ASPECT_RATIO)) / $grid) * $grid}]
 set core_width [expr {$core_height / $::env(CORE_ASPECT_RATIO)}]
 set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-utl::info FLW 201 [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+set die_width [expr {$die_height / $::env(CORE_ASPECT_RATIO)}]
+set side_margin [expr {($die_width - $core_width) / 2}]
+utl::info FLW 201 [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -core_area [list $side_margin $margin [expr {$side_margin + $core_width}] [expr {$margin + $core_height}]] \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -87,8 +89,8 @@ set clearance $::env(KEEPOUT_CLEARANCE)
 # The cluster sits midway between the west edge and the clearance of the
 # keep-out, so that the even and odd lane regions get the same width.
 set cluster_width [expr {2 * $rows + 4 * $sram_width + $channel}]
-set core_left $margin
-set core_right [expr {$margin + $core_width}]
+set core_left $side_margin
+set core_right [expr {$side_margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 set east_limit [expr {$die_width - $keepout - $clearance}]
 set cluster_left [expr {$core_left + ($east_limit - $core_left - $cluster_width) / 2.0}]
@@ -104,14 +106,19 @@ proc put {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# The stacked banks stand one M4 pitch apart. Abutted, the upper bank's
+# rd_out[0] lies 48 nm above the lower bank's M4 obstruction, which the
+# router takes as wide metal and keeps 72 nm from any wire (run 007).
+set stack_gap 0.048
+
 set x [snap [expr {$cluster_left + $rows}] $site_width]
 put $power_even $x [expr {$core_top - $power_height}] R0
 set x [snap [expr {$x + $sram_width}] $site_width]
 put $atten_x_even $x [expr {$core_top - $atten_height}] MY
-put $atten_y_even $x [expr {$core_top - 2 * $atten_height}] MY
+put $atten_y_even $x [expr {$core_top - 2 * $atten_height - $stack_gap}] MY
 set x [snap [expr {$x + $sram_width + $channel}] $site_width]
 put $atten_x_odd $x [expr {$core_top - $atten_height}] R0
-put $atten_y_odd $x [expr {$core_top - 2 * $atten_height}] R0
+put $atten_y_odd $x [expr {$core_top - 2 * $atten_height - $stack_gap}] R0
 set x [snap [expr {$x + $sram_width}] $site_width]
 put $power_odd $x [expr {$core_top - $power_height}] MY
 

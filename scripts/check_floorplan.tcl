@@ -59,6 +59,10 @@ judge [expr {abs($utilization - $target) <= 1.5}] \
 set aspect [expr {double([$core dy]) / [$core dx]}]
 judge [expr {abs($aspect - $::env(CORE_ASPECT_RATIO)) <= 0.01}] \
   [format "core %.2f x %.2f um, height to width %.3f" [microns [$core dx]] [microns [$core dy]] $aspect]
+set outline [$block getDieArea]
+set die_aspect [expr {double([$outline dy]) / [$outline dx]}]
+judge [expr {abs($die_aspect - $::env(CORE_ASPECT_RATIO)) <= 0.001}] \
+  [format "die %.2f x %.2f um, height to width %.4f" [microns [$outline dx]] [microns [$outline dy]] $die_aspect]
 
 # The placed design from here on
 set block [open_block $placed_file]
