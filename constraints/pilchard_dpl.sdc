@@ -43,13 +43,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 
 # Scan enable
 # Scan enable is low in functional mode, so the scan muxes and the test
-# enables of the clock gates are out of every functional path.
+# enables of the clock gates are out of every functional path. In shift mode
+# it is left free with the shift budget of the other inputs, so that its own
+# paths and both the shift and the capture paths are timed at the shift clock.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-}
-# Scan enable is high in shift mode, so only the chains are timed.
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Drivers and loads
