@@ -21,7 +21,10 @@ global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DI
 estimate_parasitics -global_routing
 
 # Electrical repair
-repair_design
+# Slew and capacitance are repaired to 20% inside their limits, because run
+# 007 left 87 pins over the 320 ps slew limit after extraction that global
+# routing had passed.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 source flow/regions.tcl
 detailed_placement
@@ -29,17 +32,22 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_co
 estimate_parasitics -global_routing
 
 # Timing repair at both corners
-repair_timing -setup -setup_margin 0
+# Run 007 lost 44 ps of setup from this estimate to extraction. Its worst
+# path read 42 ps slower from clock pin to data pin, mostly on nets above
+# 15 fF that the 10% on signal wires now covers in part, and 8 ps worse in
+# clock skew. Setup is repaired to 30 ps beyond its limit and hold to 20,
+# since hold lost 7 ps in the same step.
+repair_timing -setup -setup_margin 30
 # The platform bars every *xp* cell, the hold buffers too. Those in RVT are
 # freed for hold repair, since HB4xp67 gives 2.6 times the delay of a BUFx2
 # (34 ps at fast) for 1.4 times its area.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 
 # A second electrical repair
 # The incremental routes after the first repair left slew misses of up to
 # 750 ps on a 2-lane trial, which one more round cleared.
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 source flow/regions.tcl
 detailed_placement

@@ -31,5 +31,26 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# Signal wires are estimated 10% above the platform's resistance and
+# capacitance on M2 to M7. Run 007's extraction gave 1.10 times the
+# global-route estimate of wire capacitance on nets above 10 fF, and 1.2
+# times their wire delay.
+set rc_scale 1.10
+set scaled 0
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $rc_scale}] -capacitance [expr {$capacitance * $rc_scale}]
+    incr scaled
+  } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
+    set_wire_rc -signal -resistance [expr {$resistance * $rc_scale}] -capacitance [expr {$capacitance * $rc_scale}]
+    incr scaled
+  }
+}
+close $rc_file
+if {$scaled != 7} {
+  utl::error FLW 101 "scaled $scaled of the platform's 7 signal wire figures"
+}
+
 # Scan flops may be resized once they are in the netlist.
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]

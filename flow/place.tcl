@@ -20,7 +20,7 @@ write_db $::env(RESULTS_DIR)/3_1_place_global.odb
 
 # Slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 report_floating_nets
 
 # Cells that repair put inside a lane region join its group. Legalization
@@ -48,7 +48,7 @@ proc join_lane_regions {} {
 join_lane_regions
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 join_lane_regions
 detailed_placement
 optimize_mirroring
