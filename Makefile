@@ -109,7 +109,7 @@ vt-census: $(BUILD)/6_final.odb
 	DATABASE=$< openroad -exit -no_init -no_splash scripts/vt_census.tcl
 
 clock-tree: $(BUILD)/6_final.odb
-	DATABASE=$< SPEF=$(BUILD)/6_final.spef MAX_SKEW_PS=60 MAX_BALANCE_PS=30 \
+	DATABASE=$< SPEF=$(BUILD)/6_final.spef MAX_SKEW_PS=60 MAX_BALANCE_PS=30 SRAM_LEAD_PS="0 130" \
 		openroad -exit -no_init -no_splash scripts/clock_tree.tcl
 
 scan-shift: $(BUILD)/6_final.odb

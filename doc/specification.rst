@@ -462,6 +462,23 @@ Clock domains
 Paths between them are single-cycle paths at the ``clk`` period, so the
 ``aclk`` tree is balanced to the ``clk`` tree's insertion delay.
 
+The registers of each clock must lie within 60 ps of each other at both
+corners, and the mean arrival at ``aclk``'s registers within 30 ps of the
+mean at ``clk``'s. The tree builder balances the trees behind the clock gates
+against the ungated tree only coarsely, so once the trees are built the flow
+groups ``clk``'s registers by the clock gate above them and then by the buffer
+that drives their clock net, and delays every group that arrives early with
+buffers ahead of that gate or buffer. The target is the arrival that 95% of
+the registers reach at SS, because a group can only be delayed.
+
+The SRAM clock pins are clocked early on purpose and are measured apart from
+the registers. Each SRAM gets a branch of its own from the ``clk`` tree that
+leaves the tree about 130 ps ahead of the registers' mean arrival, which
+takes the 50 ps hold requirement of the SRAM inputs off the hold buffers and
+gives the SRAM read paths the same time. After routing, every SRAM clock pin
+must arrive ahead of the registers' mean arrival at SS, by at most the 130 ps
+that the flow aims for.
+
 Because ``aclk`` samples on every second ``clk`` edge, the ``clk`` domain
 takes ``aclk``'s phase from a toggle flop in the ``aclk`` domain. The ``clk``
 cycle in which the toggle differs from its ``clk``-sampled copy is the first
@@ -490,14 +507,16 @@ the plain flops have been replaced by scan flops, since those are the cells
 that get placed. The core height is rounded to a multiple of 2.16 um, the
 smallest common multiple of the row height (0.27 um) and the M4 track pitch
 (0.048 um), so that the SRAMs, which are 42 and 84 um tall, sit flush with the
-north edge with their pins on track. The die adds 2.16 um on every side.
+north edge with their pins on track. The die is twice as wide as tall as
+well, so it adds 2.16 um on the north and south sides of the core and 4.32 um
+on the east and west sides.
 
 =====================================  ====================================
 Standard cells, scan flops included    10,419 um2
 Macros (2 x 1,404.5 + 4 x 702.2 um2)   5,618 um2
 Core for 53%                           30,258 um2
 Core (rounded)                         246.24 x 123.12 um, 52.9% utilized
-Die                                    250.56 x 127.44 um
+Die                                    254.88 x 127.44 um (32,482 um2)
 =====================================  ====================================
 
 For example, the first synthesis with ``LANES = 8`` had 19,553 um2 of cells
@@ -528,8 +547,14 @@ power map's pins, four columns of 16.72 um and a 15 um pin channel between
 columns 2 and 3. It is 84 um tall and its top is the north edge of the core.
 We centre it between the west edge of the core and a line 10 um west of the
 keep-out, so that the two lane regions get the same width. In the current
-outline ``u_power_even`` starts at x = 68.47 um and ``u_power_odd`` ends at
-x = 150.42 um, and the channel is 15.03 um wide.
+outline ``u_power_even`` starts at x = 71.71 um and ``u_power_odd`` ends at
+x = 153.66 um, and the channel is 15.03 um wide.
+
+The two attenuation banks of a column stand one M4 pitch (0.048 um) apart.
+When they abutted, the upper bank's lowest data pin (``rd_out[0]``) lay
+0.048 um above the lower bank's M4 obstruction, which the router treats as
+wide metal and keeps 0.072 um from any wire, so no wire could reach that pin
+cleanly.
 
 Keep-out
 ~~~~~~~~
@@ -555,8 +580,8 @@ only balances the regions. Buffers that repair puts inside a region join it.
 ======  ======  ==========  ==============
 Region  Lanes   Lane cells  Size
 ======  ======  ==========  ==============
-West    0       1,501 um2   35.7 x 84.0 um
-East    1       1,486 um2   35.4 x 84.0 um
+West    0       1,460 um2   34.7 x 84.0 um
+East    1       1,485 um2   35.3 x 84.0 um
 ======  ======  ==========  ==============
 
 Pins

@@ -11,7 +11,40 @@ set block [ord::get_db_block]
 source flow/scan_stitch.tcl
 global_connect
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+
+# Clock gates at their registers
+# The placer puts a clock gate by its enable logic, up to 40 um from the
+# registers it gates, and the gated tree then needs a level more than its
+# neighbours (run 007: the accumulator's registers 50 ps behind the mean).
+# Each gate moves to the middle of its registers.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load [$gated getITerms] {
+    if {[[$load getMTerm] getIoType] eq "INPUT"} {
+      lassign [[$load getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    incr moved
+  }
+}
+utl::info FLW 506 "$moved clock gates moved to their registers"
+source flow/regions.tcl
+detailed_placement
 
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on the tree of the clock gates, so
@@ -82,6 +115,235 @@ while {[llength $nets]} {
   }
 }
 utl::info FLW 505 "$moved clock buffers moved to their loads"
+
+# Register groups balanced
+# The tree builder balances the gated trees against the ungated one only
+# coarsely: on this placement the lanes' registers came 60 ps before the
+# ungated ones, and the registers of clk spread over 113 ps. Each register
+# clock pin of clk is grouped first by the clock gate above it and then by
+# the buffer or gate that drives its net. A group whose mean arrival at the
+# slow corner lies more than the tolerance before the target gets buffers
+# ahead of that gate's or buffer's clock input. The target is a high
+# quantile of the registers' arrivals, because a group can only be delayed.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balance_tolerance 6.0
+set balance_quantile 0.95
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# Groups keyed by the name of the clock gate above each register, or of the
+# buffer or gate that drives its clock net.
+proc register_groups {level} {
+  set groups [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]] || [$master isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set key ""
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+        break
+      }
+      if {$level ne "gate" || [string match ICG* [[$driver getMaster] getName]]} {
+        set key [$driver getName]
+        break
+      }
+      set net [[clock_input $driver] getNet]
+    }
+    if {$key ne ""} {
+      dict lappend groups $key $pin
+    }
+  }
+
+  # A buffer that drives other clock buffers as well as registers is no leaf,
+  # since a delay at its input would move every register below it.
+  if {$level ne "gate"} {
+    set block [ord::get_db_block]
+    foreach key [dict keys $groups] {
+      set inst [$block findInst $key]
+      set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+      set mixed 0
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+          set mixed 1
+        }
+      }
+      if {$mixed == ($level eq "leaf")} {
+        dict unset groups $key
+      }
+    }
+  }
+  return $groups
+}
+
+# Registers on a buffer that also drives other clock buffers get a leaf
+# buffer of their own, so that they can be delayed apart.
+proc split_mixed_leaves {master} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {key pins} [register_groups mixed] {
+    set driver [$block findInst $key]
+    set leaf [odb::dbInst_create $block $master ${key}_leaf]
+    set net [odb::dbNet_create $block ${key}_leaf_net]
+    $net setSigType CLOCK
+    set tree_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    [$leaf findITerm A] connect $tree_net
+    [$leaf findITerm Y] connect $net
+    $leaf setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $leaf setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
+proc group_means {groups} {
+  set means [dict create]
+  dict for {name pins} $groups {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    dict set means $name [expr {$sum / [llength $pins]}]
+  }
+  return $means
+}
+
+proc delay_clock_input {inst count master} {
+  set block [ord::get_db_block]
+  set input [clock_input $inst]
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name [$inst getName]_skew_[incr ::skew_buffers]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $input disconnect
+  $input connect $net
+}
+
+# The first round adds one buffer to each early group to measure its delay
+# there, and the later rounds what the measured delay says is still missing.
+proc balance_groups {groups target tolerance master} {
+  set block [ord::get_db_block]
+  set step [dict create]
+  set means [group_means $groups]
+  for {set round 0} {$round < 3} {incr round} {
+    set added 0
+    set added_to [dict create]
+    dict for {name mean} $means {
+      set gap [expr {$target - $mean}]
+      if {$gap <= $tolerance} {
+        continue
+      }
+      set count 1
+      if {[dict exists $step $name]} {
+        set count [expr {int(round($gap / max(4.0, [dict get $step $name])))}]
+      }
+      if {$count > 0} {
+        delay_clock_input [$block findInst $name] $count $master
+        dict set added_to $name $count
+        incr added $count
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set previous $means
+    set means [group_means $groups]
+    dict for {name count} $added_to {
+      dict set step $name [expr {([dict get $means $name] - [dict get $previous $name]) / $count}]
+    }
+    utl::info FLW 508 "round $round: $added skew buffers on [dict size $added_to] of [dict size $groups] groups"
+  }
+}
+
+# A leaf group far behind the target is hung one level up, on the input net
+# of the buffer that drives it, and balanced again with the others.
+proc hoist_late_leaves {groups target limit} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name mean} [group_means $groups] {
+    if {$mean <= $target + $limit} {
+      continue
+    }
+    set input [clock_input [$block findInst $name]]
+    set parent ""
+    foreach candidate [[$input getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set parent [$candidate getInst]
+      }
+    }
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+      continue
+    }
+    set upper [[clock_input $parent] getNet]
+    $input disconnect
+    $input connect $upper
+    incr count
+  }
+  return $count
+}
+
+proc register_spread {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [lsort -real $arrivals]
+}
+
+set ::skew_buffers 0
+set arrivals [register_spread]
+set target [lindex $arrivals [expr {int($balance_quantile * ([llength $arrivals] - 1))}]]
+utl::info FLW 507 [format "clk registers from %.1f to %.1f ps at slow, target %.1f ps" \
+  [lindex $arrivals 0] [lindex $arrivals end] $target]
+balance_groups [register_groups gate] $target $balance_tolerance $delay_master
+set split [split_mixed_leaves [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]]
+utl::info FLW 510 "$split leaf buffers split off tree buffers"
+estimate_parasitics -placement
+balance_groups [register_groups leaf] $target $balance_tolerance $delay_master
+set hoisted [hoist_late_leaves [register_groups leaf] $target [expr {3 * $balance_tolerance}]]
+utl::info FLW 511 "$hoisted late leaf buffers hung one level up"
+estimate_parasitics -placement
+balance_groups [register_groups leaf] $target $balance_tolerance $delay_master
+set arrivals [register_spread]
+utl::info FLW 509 [format "%d skew buffers, clk registers from %.1f to %.1f ps at slow" \
+  $::skew_buffers [lindex $arrivals 0] [lindex $arrivals end]]
 
 # SRAM clock pins on the register tree
 # Each SRAM's clock pin loads 25 fF, as much as 50 flops, and the nearest
@@ -216,12 +478,55 @@ source flow/regions.tcl
 detailed_placement
 estimate_parasitics -placement
 
+# Skew buffers at their loads, and a last balance
+# Legalization can move a skew buffer far from the gate or buffer that it
+# delays, when that load stands beside an SRAM (run 009: 38 um and 30 ps
+# late). Every skew buffer goes back to its load, the placement is made
+# legal again, and the groups are balanced once more on the legal places.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match *_skew_* [$inst getName]]} {
+    continue
+  }
+  set load $inst
+  while {[string match *_skew_* [$load getName]]} {
+    set next ""
+    foreach iterm [[[$load findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set load $next
+  }
+  lassign [$load getLocation] x y
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) > 5 * [$block getDbUnitsPerMicron]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+utl::info FLW 512 "$moved skew buffers moved back to their loads"
+source flow/regions.tcl
+detailed_placement
+estimate_parasitics -placement
+balance_groups [register_groups gate] $target $balance_tolerance $delay_master
+balance_groups [register_groups leaf] $target $balance_tolerance $delay_master
+source flow/regions.tcl
+detailed_placement
+estimate_parasitics -placement
+set arrivals [register_spread]
+utl::info FLW 513 [format "%d skew buffers, clk registers from %.1f to %.1f ps at slow after legalization" \
+  $::skew_buffers [lindex $arrivals 0] [lindex $arrivals end]]
+
 # Timing repair at both corners
 # Scan enable is free in the flow's constraints, so shift paths get their
-# hold buffers here too. Hold is repaired to 10 ps beyond its limit, because
-# the routed layout and sign-off's corners, read one at a time, have read a
-# few ps worse.
-repair_timing -setup -setup_margin 0
+# hold buffers here too. The margins are those of global routing less half,
+# since the tree's parasitics are rougher still.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 15
 # The platform bars every *xp* cell, the hold buffers too. Those in RVT are
 # freed for hold repair, since HB4xp67 gives 2.6 times the delay of a BUFx2
 # (34 ps at fast) for 1.4 times its area.

@@ -1,8 +1,8 @@
 # Insertion delay, skew and balance of the clk and aclk trees (openroad)
-# Usage: DATABASE=FILE MAX_SKEW_PS=N MAX_BALANCE_PS=N [MAX_LATENCY_PS=N] [SPEF=FILE]
-#        [CORNER=slow|fast] openroad -exit -no_init scripts/clock_tree.tcl
+# Usage: DATABASE=FILE MAX_SKEW_PS=N MAX_BALANCE_PS=N SRAM_LEAD_PS="MIN MAX" [MAX_LATENCY_PS=N]
+#        [SPEF=FILE] [CORNER=slow|fast] openroad -exit -no_init scripts/clock_tree.tcl
 
-foreach name {DATABASE MAX_SKEW_PS MAX_BALANCE_PS} {
+foreach name {DATABASE MAX_SKEW_PS MAX_BALANCE_PS SRAM_LEAD_PS} {
   if {![info exists ::env($name)]} {
     puts "clock_tree: FAIL, $name is not set"
     exit 1
@@ -82,29 +82,29 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # Sinks
-# Every register and SRAM clock pin. Clock gates are not sinks, the flops
-# behind them are.
-set sinks [all_registers -clock_pins]
-set macro_pins 0
+# Every register clock pin, and apart from them the SRAM clock pins, which
+# are clocked early on purpose. Clock gates are not sinks, the flops behind
+# them are.
+set registers [all_registers -clock_pins]
+set macro_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
       if {[get_property $pin direction] eq "input" && [get_property $pin clocks] ne ""} {
-        incr macro_pins
-        if {$pin ni $sinks} {
-          lappend sinks $pin
-        }
+        lappend macro_pins $pin
       }
     }
   }
 }
+set registers [lmap pin $registers {expr {$pin in $macro_pins ? [continue] : $pin}}]
 
 set to_ps [expr {[sta::unit_scale time] / 1e-12}]
 set unclocked {}
 foreach name {clk aclk} {
   set arrivals($name) {}
+  set macro_arrivals($name) {}
 }
-foreach pin $sinks {
+foreach pin [concat $registers $macro_pins] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     lappend unclocked [get_full_name $pin]
@@ -116,7 +116,11 @@ foreach pin $sinks {
     lappend unclocked [get_full_name $pin]
     continue
   }
-  lappend arrivals($name) [expr {$arrival * $to_ps}]
+  if {$pin in $macro_pins} {
+    lappend macro_arrivals($name) [list [get_full_name $pin] [expr {$arrival * $to_ps}]]
+  } else {
+    lappend arrivals($name) [expr {$arrival * $to_ps}]
+  }
 }
 
 # Report
@@ -131,12 +135,12 @@ proc judge {ok what} {
 }
 
 puts "clock_tree: $database, $corner corner, [expr {[info exists ::env(SPEF)] ? "parasitics from $::env(SPEF)" : "parasitics estimated from placement"}]"
-puts "Latest rising arrival at each sink, in ps"
+puts "Latest rising arrival at each register clock pin, in ps"
 puts [format "%-6s %7s %8s %8s %8s %8s" Clock Sinks Minimum Mean Maximum Skew]
 foreach name {clk aclk} {
   set values $arrivals($name)
   if {[llength $values] == 0} {
-    judge 0 "$name reaches no sink"
+    judge 0 "$name reaches no register"
     continue
   }
   set minimum($name) [tcl::mathfunc::min {*}$values]
@@ -147,13 +151,28 @@ foreach name {clk aclk} {
     $minimum($name) $mean($name) $maximum($name) $skew($name)]
 }
 
-judge [expr {$macro_pins == 6}] "$macro_pins SRAM clock pins among the sinks, 6 expected"
+judge [expr {[llength $macro_pins] == 6}] "[llength $macro_pins] SRAM clock pins, 6 expected"
 judge [expr {[llength $unclocked] == 0}] "every sink has exactly one clock ([llength $unclocked] without[expr {[llength $unclocked] ? ", first [lrange $unclocked 0 2]" : ""}])"
+
+# SRAM lead: the registers' mean arrival of the SRAM's clock less the pin's
+lassign $::env(SRAM_LEAD_PS) lead_min lead_max
+foreach name {clk aclk} {
+  foreach entry $macro_arrivals($name) {
+    lassign $entry pin arrival
+    if {![info exists mean($name)]} {
+      judge 0 "$pin: $name reaches no register to compare with"
+      continue
+    }
+    set lead [expr {$mean($name) - $arrival}]
+    judge [expr {$lead >= $lead_min && $lead <= $lead_max}] \
+      [format "%s clocked %.1f ps ahead of the %s registers' mean, %s to %s" $pin $lead $name $lead_min $lead_max]
+  }
+}
 
 set max_skew $::env(MAX_SKEW_PS)
 foreach name {clk aclk} {
   if {[info exists skew($name)]} {
-    judge [expr {$skew($name) <= $max_skew}] [format "%s skew %.1f ps, at most %s" $name $skew($name) $max_skew]
+    judge [expr {$skew($name) <= $max_skew}] [format "%s skew %.1f ps over its registers, at most %s" $name $skew($name) $max_skew]
   }
 }
 if {[info exists mean(clk)] && [info exists mean(aclk)]} {
