@@ -131,9 +131,13 @@ utl::info FLW 721 "$same of [llength $refill] fillers are as they were before th
 global_connect
 check_placement -verbose
 
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-  -verbose 1
+# Only the nets that lost their wires are routed, every other net is held
+# as it was (flow/route_nets.tcl).
+if {[llength $nets]} {
+  set route_nets $nets
+  set route_nets_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+  source flow/route_nets.tcl
+}
 write_db $::env(RESULTS_DIR)/5_3_eco.odb
 
 # Timing after the repair
