@@ -69,8 +69,12 @@ read_db $database
 set block [ord::get_db_block]
 
 # Clocks and parasitics
-create_clock -name clk -period 946.9 [get_ports clk]
-create_clock -name aclk -period 1893.8 [get_ports aclk]
+# The functional constraints give the clocks, the derates and the driving
+# cell of the clock ports, which delays the larger clk root more than the
+# aclk one (about 25 ps at SS).
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc [file join [file dirname [info script]] .. constraints pilchard_dpl.sdc]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
