@@ -53,11 +53,13 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+# Run 007's sign-off read the same setup and hold as this extraction, so
+# the repair works to the limits themselves and leaves a met block alone.
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 0
 # The hold buffers of the global-route stage, freed again.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0
 
 # Only new and resized cells move
 set changed {}
