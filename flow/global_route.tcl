@@ -35,14 +35,16 @@ estimate_parasitics -global_routing
 # Run 007 lost 44 ps of setup from this estimate to extraction. Its worst
 # path read 42 ps slower from clock pin to data pin, mostly on nets above
 # 15 fF that the 10% on signal wires now covers in part, and 8 ps worse in
-# clock skew. Setup is repaired to 30 ps beyond its limit and hold to 20,
-# since hold lost 7 ps in the same step.
+# clock skew. Setup is repaired to 30 ps beyond its limit. Hold lost 7 ps in
+# the same step, and sign-off's extraction read hold as the flow's did, so
+# hold keeps a 10 ps margin. With 20, repair found 4,058 endpoints here and
+# had not finished after 20 minutes.
 repair_timing -setup -setup_margin 30
 # The platform bars every *xp* cell, the hold buffers too. Those in RVT are
 # freed for hold repair, since HB4xp67 gives 2.6 times the delay of a BUFx2
 # (34 ps at fast) for 1.4 times its area.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 
 # A second electrical repair
 # The incremental routes after the first repair left slew misses of up to
