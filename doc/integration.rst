@@ -197,7 +197,9 @@ Chain    Clock     Ports
 
 Chains 1 to 7 are balanced. No chain crosses clocks, so there are no lockup
 latches. ``scan_en`` high selects shift and holds every clock gate open. Shift
-runs at 200 MHz on both clocks, with 2.0 ns budgets each way on the scan ports.
+runs at 200 MHz on both clocks, with 2.0 ns budgets each way on the scan ports
+and on ``scan_en``, whose change between shift and capture is timed in the
+shift mode.
 ``scan_en`` must be held low in functional operation. The chain lengths will be
 given by the scan insertion report. The six SRAM macros have no test logic of
 their own, and the debug windows reach every word of them in bypass.
@@ -205,9 +207,8 @@ their own, and the debug windows reach every word of them in bypass.
 Floorplan and power
 -------------------
 
-The outline is a rectangle twice as wide as tall. Its size is set from the
-first synthesis (about 224 x 112 um with 4 solver lanes, 248 x 124 um with 8),
-and the LEF gives the final size and pin positions.
+The outline is a rectangle twice as wide as tall, 254.88 x 127.44 um
+(32,482 um2) with two solver lanes. The LEF gives the pin positions.
 
 ==========  ==================================================================
 Edge        Pins

@@ -8,7 +8,7 @@ panel under its current budget, and applies both to the next frame with a fixed
 16-cycle pixel latency. The block has two solver lanes, six SRAMs and about
 70,000 logic cells, and it is laid out flat.
 
-![Routed layout, run 007](doc/layout.png)
+![Placement by unit, run 009](doc/layout.png)
 
 The specification (`doc/specification.rst`) gives every number and rule of the
 function, the floorplan and the power grid. The ports and registers are in
@@ -18,43 +18,47 @@ that decided something.
 
 ## Status
 
-**Not signed off.** The whole sign-off run on the routed block (run 007) ends
-in SIGNOFF FAIL on three checks: setup at SS misses by 42.1 ps on 12 endpoints,
-87 pins exceed the 320 ps slew limit at SS, and the router left two M4 spacing
-markers at SRAM data pins. Each stands in `signoff/pending` with its figure and
-cause. A repair stage on the routed database (`flow/eco.tcl`, run 008) fixes
-the first two in its own reports, but its detailed route has not finished yet.
+**Not signed off.** The whole sign-off run on the routed block of run 009
+ends in SIGNOFF FAIL: setup now meets at every corner (+24.6 ps at SS) and the
+router left no marker, but hold misses by up to 6.5 ps on 3 scan-input
+endpoints and 52 pins on two nets exceed the 320 ps slew limit at SS. The
+repair stage on the routed database fixes both in its own reports, but its
+router stopped with DRT-1231 (a pin without access point), so `make signoff`
+from a clean checkout stops at that stage. The own clock-tree check fails on
+the skew of `clk` (86.0 ps at SS against 60). Each open item stands in
+`signoff/pending` with its figure and cause.
 
 RTL freeze: commit 1a3d908. From then on CI also runs coverage, and every RTL
 change needs a reason from a report, a review or a failing test in its commit
 message. No RTL change has been made since.
 
 Unless the table says otherwise, figures come from the whole sign-off run of
-run 007 (`signoff run signoff/pilchard_dpl.toml -D build=build/route7`), on the
-routed database of the scripts at commit 07eb5a3 before the repair stage, and
-from the own checks on the same database.
+run 009 (`signoff run signoff/pilchard_dpl.toml -D build=build/route9`), on the
+routed database of the scripts at commit b01b1d7, finished without the repair
+stage, and from the own checks on the same database. `runs/signoff.csv` holds
+them (`--record`).
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
 | 1 pixel per cycle, sustained | 1.0 (`FIGURE pixels_per_cycle`) | sign-off bench, `+test=workload` |
 | Pixel latency exactly 16 cycles | 16 (`FIGURE latency_cycles`) | sign-off bench, `+test=workload` |
 | Full 47 x 29 solve within 51,200 cycles | 23,296 (`FIGURE solve_cycles`) | sign-off bench, `+test=solve_full` |
-| Bench, coverage (90% lines and branches), mutants | BENCH_RESULT | sign-off |
+| Bench, coverage (90% lines and branches), mutants | PASS; 99.0% of lines, 97.9% of branches; 50 mutants caught, none survived | sign-off |
 | Gate-level simulation, synthesized and final netlists | PASS, 24 of 24 runs | sign-off `gatesim` |
-| Equivalence with the synthesized netlist and the RTL | PASS, PASS (1 of 31,138 points on random cycles) | sign-off `equiv`, `rtl` |
-| `clk` 946.9 ps at SS, setup, with 5% OCV | missed by 42.1 ps on 12 of 20,950 endpoints (TNS -181.5 ps) | sign-off `slack` |
-| Hold at SS and FF | met, +2.4 ps worst | sign-off `slack` |
-| Slew, capacitance, fanout | 87 pins over 320 ps at SS (worst 380 ps), 14 at TT, 27 at FF; capacitance met | sign-off `electrical` |
-| Routing, DRC, LVS | 2 M4 spacing markers; DRC PASS (68 windows drawn of 338); LVS PASS | sign-off `routing`, `drc`, `lvs` |
-| Outline 2:1 at 53% starting utilization | core 246.24 x 123.12 um, 53.0% at the floorplan, 56% after routing | `check-floorplan`, flow report |
+| Equivalence with the synthesized netlist and the RTL | PASS, PASS | sign-off `equiv`, `rtl` |
+| `clk` 946.9 ps at SS, setup, with 5% OCV | met, +24.6 ps at SS (+255.8 at TT, +315.5 at FF) | sign-off `slack` |
+| Hold at SS and FF | missed by 6.5 ps at FF on 3 scan-input endpoints and by 2.7 ps at SS on 1, in both modes | sign-off `slack` |
+| Slew, capacitance, fanout | 52 pins over 320 ps at SS (worst 352 ps), 42 at TT, 61 at FF, all on two nets of the solver; capacitance and fanout met | sign-off `electrical` |
+| Routing, DRC, LVS | no router marker; DRC PASS; LVS PASS | sign-off `routing`, `drc`, `lvs` |
+| Outline 2:1 at 53% starting utilization, at most 32,500 um2 | die 254.88 x 127.44 um (32,482 um2), core 246.24 x 123.12 um, 53.0% at the floorplan, 56.6% after routing | `check-floorplan`, sign-off `goals` |
 | Keep-out 24 x 24 um, no cells, no M1 to M7 | PASS, nothing in it | `check-keepout` |
-| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 532,196 um | sign-off `routing` |
-| Power on the workload | 59.6 mW at TT, of which 39.9 mW SRAMs (estimate) | sign-off `power` |
-| Static IR drop within 3% per rail | 0.59% (4.1 mV), fed over the 23 M9 pins of each rail | sign-off `ir` |
-| SLVT at most 32%, RVT at least 35% | 16.9% SLVT, 60.8% RVT | `vt-census` |
-| Leakage at TT | 955 uW, of which 773 uW SRAMs (estimate from typical-only models) | `vt-census` |
-| Clock trees | `clk` 268.5 to 412.8 ps at SS (spread 144.3 ps over all 9,684 sinks, SRAM pins early on purpose), `aclk` 11.0 ps spread, means 31.7 ps apart | `clock-tree` |
-| Size | 70,258 logic cells (LANES = 2, chosen by the plan's rule) | sign-off `size` |
+| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 528,313 um | sign-off `routing` |
+| Power on the workload | 61.5 mW at TT, of which 39.9 mW SRAMs (estimate) | sign-off `power` |
+| Static IR drop within 3% per rail | 0.58% (4.1 mV), fed over the M9 pins of each rail | sign-off `ir` |
+| SLVT at most 32%, RVT at least 35% | 16.5% SLVT, 60.2% RVT | `vt-census` |
+| Leakage at TT | 958 uW, of which 773 uW SRAMs (estimate from typical-only models) | `vt-census` |
+| Clock trees | `clk` registers spread 86.0 ps at SS and 63.6 ps at FF (limit 60); `aclk` 15.0 ps, its mean 7.2 ps before `clk`'s (limit 30); SRAM clock pins 38.7 to 81.3 ps ahead of the registers at SS (at most 130) | `clock-tree` |
+| Size | 70,258 logic cells (LANES = 2), 75,382 cells in the synthesized netlist | sign-off `size` |
 | Full scan, 8 chains, clock gating | 8 chains (388 `aclk` flops in chain 0, 1,382 or 1,383 in chains 1 to 7) flushed in simulation; 248 clock gates | `scan-shift`, run 004 |
 
 ## Tools
@@ -77,7 +81,7 @@ under `/var/cache`); it is not committed.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model-test` | The reference model's self-test (`tests/model_tb.sv`) |
 | `make place` | Synthesis, floorplan with scan flops, pins, regions and grid, placement |
-| `make finish` | Scan chains, clock trees, global and detailed routing, final database and parasitics |
+| `make finish` | Scan chains, clock trees, global and detailed routing, the repair on the routed database, final database and parasitics |
 | `make gds`, `make views` | GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make own-checks` | The project's own checks (below) on the routed database |
 | `make signoff` | Everything from a clean checkout to GDS and views, the own checks and the whole sign-off run |
@@ -103,7 +107,7 @@ SLVT, a rotated SRAM, buffers with no supply).
 | `scripts/check_placed.tcl` | `check-placed` | On the placed design: SDC names that match nothing, unconstrained endpoints other than unstitched scan inputs, macros placed and fixed without overlap, every supply pin on its net, `check_power_grid` on VDD and VSS |
 | `scripts/check_keepout.tcl` | `check-keepout` | No instance and no M1 to M7 shape in the 24 x 24 um north-east corner of the routed die |
 | `scripts/vt_census.tcl` | `vt-census` | Cells by Vt against SLVT at most 32% and RVT at least 35%, and leakage at TT |
-| `scripts/clock_tree.tcl` | `clock-tree` | Insertion delay and skew of the `clk` and `aclk` trees at SS and FF over every register and SRAM clock pin, and the gap between the two trees' mean insertion delays |
+| `scripts/clock_tree.tcl` | `clock-tree` | With the functional constraints, at SS and FF: skew of the `clk` and `aclk` trees over their register clock pins, the gap between the two trees' mean arrivals, and every SRAM clock pin ahead of its registers' mean by at most 130 ps |
 | `scripts/scan_shift.tcl`, `tests/scan_shift_tb.sv` | `scan-shift` | The routed netlist shifts a random pattern through all eight chains with `scan_en` high, and each `scan_out` shows it after exactly the chain length |
 | `tests/model_tb.sv` | `model-test` | The reference model's self-test, including the DR-1 round trip of every code |
 
@@ -122,36 +126,37 @@ Closed:
 - Reference model with its self-test, and the generators of the dither rule
   and of the test curves.
 - The whole RTL at full size, frozen; the testbench's twelve runs, coverage
-  and mutants pass in sign-off, and so does gate-level simulation of both
-  netlists.
-- Constraints for `func` and `shift`, scan chains, clock trees, global and
-  detailed routing, GDS, and a whole sign-off run (run 007) in which every
-  check but `slack`, `electrical` and `routing` passes.
-- The own checks on the routed database, but for the clock spread below.
-- Hand-off views of run 007's database (`make views`): an abstract whose
-  obstructions on M1 to M7 leave the keep-out corner free, Liberty models at
-  SS, TT and FF written one corner a session (`pix_out_de` clock-to-output
-  467, 343 and 272 ps for the smallest load), the netlist, SPEF, GDS and each
-  mode's SDC.
+  and mutants pass in sign-off (no mutant survives), and so does gate-level
+  simulation of both netlists.
+- A 2:1 die of 254.88 x 127.44 um (32,482 um2) around the 53% core.
+- Constraints for `func` and `shift`, with `scan_en` timed in `shift`.
+- Scan chains, clock trees, global and detailed routing with no router
+  marker left, GDS, and a whole sign-off run (run 009) in which every check
+  but `slack` (hold) and `electrical` (slew) passes on the design; `routing`
+  and `record` failed only on a stale pending row and on figures that moved,
+  and the row is gone and the figures are recorded.
+- Setup at every corner, from a parasitic estimate set from run 007's
+  extraction (`flow/load.tcl`) and repair margins that cover the measured gap.
+- The own checks on the routed database, but for the `clk` skew below; the
+  `aclk` balance and the SRAM clock lead pass.
+- Hand-off views of run 009's database (`build/route9/views`): abstract,
+  Liberty at SS, TT and FF written one corner a session, netlist, SPEF, GDS
+  and each mode's SDC.
 
 Open (see `signoff/pending`):
 
-- Setup at SS misses by 42.1 ps on 12 endpoints of the solver's step logic,
-  behind an INVx1 that drives 18.9 fF, and 87 pins exceed the slew limit at
-  SS. The repair stage (`flow/eco.tcl`) sized 9 cells and added 31 slew
-  buffers and 8 hold buffers on run 007's database, which in its own report
-  leaves setup at +17.9 ps and hold at +5.1 ps; its detailed route was
-  stopped by the machine's memory limit the first time, and the second
-  attempt (run 008) had not finished when these figures were taken.
-- Two M4 spacing markers between a wire and an SRAM data pin
-  (`atten_rdata[0]`, `atten_rdata[64]`), which the repair stage routes again.
-- The `clk` tree spreads 144.3 ps at SS over all sinks (the project's limit is
-  60 ps), partly because the SRAM clock pins are hung early on purpose, and
-  the `aclk` tree's mean insertion delay is 31.7 ps from `clk`'s (limit 30).
-- Two mutants survive (within the bars) and have no better test yet: a low bit
-  of one contrast-sensitivity knot in the lane interpolation, and the
-  accumulator's last-line flag stuck at 1.
-- The locked `cells = 100000` states twice the planned size; the item is
-  listed under `limits_cells`.
+- Hold misses by up to 6.5 ps at FF on 3 scan-input endpoints, and 52 pins on
+  two nets of the solver exceed the slew limit at SS. The repair stage
+  (`flow/eco.tcl`) adds 4 hold and 2 slew buffers for them, but its router,
+  which routes only the changed nets (`flow/route_nets.tcl`), stopped with
+  DRT-1231 six minutes into its first iteration. `make signoff` and `make
+  finish` from a clean checkout therefore stop at the repair stage, and run
+  009's final database was made in a copy of the build whose finish read the
+  routed database directly.
+- The `clk` tree's registers spread 86.0 ps at SS and 63.6 ps at FF (the
+  project's limit is 60 ps). The latest hang behind tree buffers that
+  legalization pushed out of the SRAM cluster.
+- The repair stage's router still visits the whole die in each iteration,
+  so it is not yet the incremental route that a small repair needs.
 - The line-start and frame-start rule of the stream must be confirmed with the
   display pipe (`doc/integration.rst`).
