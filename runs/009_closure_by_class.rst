@@ -145,7 +145,11 @@ unchanged. The router then stopped 6 minutes into its first iteration:
 
    [ERROR DRT-1231] Pin u_solver/g_csf_knot\[16\].knot_value\[8\]$_DFF_P_/SE does not have access point
 
-So the repair stage has not finished a run on this block, and the final
+A second attempt with a scratch copy of the routing step, which also routed
+every net with a pin within 3 um of the changed nets' cells (6,252 nets),
+got past that point but had 6,317 markers at 30% of its only iteration, and
+was stopped. So the repair stage has not finished a run on this block, and
+the final
 database, GDS and views were made in a copy of the build (``build/route9``)
 whose finish read the routed database directly.
 
