@@ -32,7 +32,7 @@ The first attempt was killed by the kernel for memory after 35 minutes, in
 the router's second iteration, because a sign-off run shared the machine; the
 router's pass over the whole block needed 34 GB. Its first iteration had ended
 with 3,141 markers, most of them M1 and M2 spacing around the changed nets. A
-second attempt was started on an otherwise idle machine. Its result is not
-part of this record, so nothing here has been judged by sign-off, and the
-final database, GDS and sign-off figures of the README still come from run
-007.
+second attempt was started on an otherwise idle machine and was still in
+the router's second iteration when the machine's session ended, so it never
+finished. Nothing here has been judged by sign-off. Run 009 rebuilt the
+block with the causes fixed before routing instead.
