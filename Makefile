@@ -115,7 +115,7 @@ clock-tree: $(BUILD)/6_final.odb
 scan-shift: $(BUILD)/6_final.odb
 	tclsh scripts/scan_shift.tcl -netlist $(BUILD)/6_final.v -chains $(BUILD)/reports/scan_chains.txt
 
-own-checks: reset-x check-keepout vt-census clock-tree scan-shift
+own-checks: reset-x check-keepout vt-census clock-tree scan-shift check-views
 
 # Everything from a clean checkout to GDS, the views and the whole sign-off.
 # Each step runs even when an earlier check fails, and the target fails at the end.

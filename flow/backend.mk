@@ -3,7 +3,7 @@
 
 VIEWS := $(BUILD)/views
 
-.PHONY: cts grt route eco finish gds views
+.PHONY: cts grt route eco recover finish gds views check-views
 
 # Stage inputs by content
 $(BUILD)/sums/cts: $(BUILD)/3_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/regions.tcl \
@@ -17,11 +17,15 @@ $(BUILD)/sums/grt: $(BUILD)/4_cts.odb flow/global_route.tcl flow/regions.tcl flo
 $(BUILD)/sums/route: $(BUILD)/5_1_grt.odb flow/route.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
-$(BUILD)/sums/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/route_nets.tcl flow/regions.tcl flow/load.tcl \
+$(BUILD)/sums/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/clock_eco.tcl flow/eco_route.tcl flow/regions.tcl flow/load.tcl \
 		$(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
-$(BUILD)/sums/finish: $(BUILD)/5_3_eco.odb flow/finish.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
+$(BUILD)/sums/recover: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/recover.tcl flow/load.tcl \
+		scripts/vt_census.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
+	$(checksum)
+
+$(BUILD)/sums/finish: $(BUILD)/5_4_recover.odb flow/finish.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
 $(BUILD)/sums/gds: $(BUILD)/6_final.def $(SETTINGS) FORCE
@@ -52,10 +56,51 @@ $(BUILD)/5_2_route.odb: $(BUILD)/sums/route
 # Timing repair and the router's last markers, on the routed database
 eco: $(BUILD)/5_3_eco.odb
 
+# The router may stop on a pin without access point (DRT-1231) on a net that
+# the repair did not touch. That pin's net then loses its wire as well and the
+# routing runs again, at most six times.
+ECO_ROUTE_ATTEMPTS := 1 2 3 4 5 6
+
 $(BUILD)/5_3_eco.odb: $(BUILD)/sums/eco
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	rm -f $(BUILD)/5_3_eco_pins.txt
+	@for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+	  log=$(BUILD)/logs/5_3_eco_route_$$attempt.log; \
+	  if $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route_$$attempt \
+	      && grep -q 'FLW-0747' $$log && ! grep -q 'ERROR' $$log; then \
+	    exit 0; \
+	  fi; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ]; then \
+	    echo "repair routing failed without DRT-1231, see $$log"; rm -f $@; exit 1; \
+	  fi; \
+	  echo "attempt $$attempt: pin $$pin without access point, its net is routed again"; \
+	  echo "$$pin" >> $(BUILD)/5_3_eco_pins.txt; \
+	done; \
+	echo "repair routing failed after $(words $(ECO_ROUTE_ATTEMPTS)) attempts"; rm -f $@; exit 1
 
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb ;
+
+$(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb ;
+
+# Leakage recovery by Vt swaps, with the census and TT leakage before and after
+recover: $(BUILD)/5_4_recover.odb
+
+$(BUILD)/5_4_recover.odb: $(BUILD)/sums/recover
+	DATABASE=$(BUILD)/5_3_eco.odb VT_REPORT_ONLY=1 openroad -exit -no_init -no_splash scripts/vt_census.tcl \
+		> $(BUILD)/reports/5_4_census_before.txt
+	$(ORFS) run RUN_SCRIPT=flow/recover.tcl RUN_LOG_NAME_STEM=5_4_recover
+	DATABASE=$@ VT_REPORT_ONLY=1 openroad -exit -no_init -no_splash scripts/vt_census.tcl \
+		> $(BUILD)/reports/5_4_census_after.txt
+	rm -f $(BUILD)/reports/5_4_slack.txt
+	for stage in 5_3_eco 5_4_recover; do for mode in func shift; do for corner in slow fast; do \
+	  DATABASE=$(BUILD)/$$stage.odb SPEF=$(BUILD)/$$stage.spef MODE=$$mode CORNER=$$corner \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/mode_slack.tcl | grep '^mode_slack' \
+	    >> $(BUILD)/reports/5_4_slack.txt || exit 1; \
+	done; done; done
+	! grep -q FAIL $(BUILD)/reports/5_4_slack.txt
+
+$(BUILD)/5_4_recover.spef: $(BUILD)/5_4_recover.odb ;
 
 # Final database, netlist, DEF and parasitics
 finish: $(BUILD)/6_final.odb
@@ -85,3 +130,23 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/sums/views
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN).spef
+
+# Each view read once by the tool that uses it: the abstract and the netlist
+# in OpenROAD, each Liberty model in OpenSTA on a one-instance top, next to
+# the flat timing of the same database at the same corner. The port timing
+# table is a report; the abstract and netlist checks fail.
+check-views: $(VIEWS)/$(DESIGN).lef
+	VIEWS=$(VIEWS) PART=abstract KEEPOUT_UM=$$(sed -n 's/^export KEEPOUT_SIZE = //p' $(SETTINGS)) \
+		openroad -exit -no_init -no_splash scripts/check_views.tcl
+	VIEWS=$(VIEWS) PART=netlist KEEPOUT_UM=0 openroad -exit -no_init -no_splash scripts/check_views.tcl
+	rm -f $(VIEWS)/check_ports.txt
+	for corner in ss tt ff; do \
+	  DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$$corner VIEWS=$(VIEWS) \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/view_ports.tcl \
+	    | grep '^view_ports' >> $(VIEWS)/check_ports.txt || exit 1; \
+	  MODEL=1 CORNER=$$corner VIEWS=$(VIEWS) sta -exit scripts/view_ports.tcl \
+	    | grep '^view_ports' >> $(VIEWS)/check_ports.txt || exit 1; \
+	done
+	cat $(VIEWS)/check_ports.txt
+	! grep -q FAIL $(VIEWS)/check_ports.txt
+	test $$(grep -c 'setup .* hold ' $(VIEWS)/check_ports.txt) -eq 12

@@ -53,20 +53,25 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+source flow/clock_eco.tcl
 # Run 007's sign-off read the same setup and hold as this extraction, so
-# the repair works to the limits themselves and leaves a met block alone.
+# setup is repaired to the limit itself and a met block is left alone.
 repair_design
 repair_timing -setup -setup_margin 0
 # The hold buffers of the global-route stage, freed again.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 0
+# Hold keeps 5 ps at both corners: in a top's flat timing, hold inside a block read 4 to
+# 6 ps worse than the block alone. On run 009's routed database that margin
+# takes 12 endpoints at FF, against 3 at the limit.
+repair_timing -hold -hold_margin 5
 
 # Only new and resized cells move
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]} {
+  if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]
+      && $inst ni $clock_eco_moved} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -133,20 +138,11 @@ utl::info FLW 721 "$same of [llength $refill] fillers are as they were before th
 global_connect
 check_placement -verbose
 
-# Only the nets that lost their wires are routed, every other net is held
-# as it was (flow/route_nets.tcl).
-if {[llength $nets]} {
-  set route_nets $nets
-  set route_nets_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt
-  source flow/route_nets.tcl
+# The placed repair and the nets to route again are saved for
+# flow/eco_route.tcl, which routes them in a session of its own.
+write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
+set names [open $::env(RESULTS_DIR)/5_3_eco_nets.txt w]
+foreach net $nets {
+  puts $names [$net getName]
 }
-write_db $::env(RESULTS_DIR)/5_3_eco.odb
-
-# Timing after the repair
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco.spef
-read_spef -corner slow $::env(RESULTS_DIR)/5_3_eco.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_3_eco.spef
-report_worst_slack -max -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
+close $names

@@ -1,7 +1,7 @@
 # Final database, netlist, DEF for the GDS, parasitics and final reports
 
 set ::clock_tree_built 1
-set stage_input $::env(RESULTS_DIR)/5_3_eco.odb
+set stage_input $::env(RESULTS_DIR)/5_4_recover.odb
 source flow/load.tcl
 
 set block [ord::get_db_block]

@@ -1,5 +1,7 @@
 # Vt census and leakage at TT
-# Usage: DATABASE=FILE openroad -exit -no_init scripts/vt_census.tcl
+# Usage: DATABASE=FILE [VT_REPORT_ONLY=1] openroad -exit -no_init scripts/vt_census.tcl
+# VT_REPORT_ONLY reports the targets without failing on them (the census
+# before leakage recovery); a census that can't be made still fails.
 
 if {[info exists ::env(DATABASE)]} {
   set database $::env(DATABASE)
@@ -43,6 +45,7 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 
 read_db $database
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set scene [sta::find_scene tt]
 puts "vt_census: $database"
 
@@ -53,6 +56,7 @@ puts "vt_census: $database"
 set flavours {SL SLVT L LVT R RVT}
 foreach group {SLVT LVT RVT macro physical} {
   set cells($group) 0
+  set area($group) 0.0
   set modelled($group) 0
   set leakage($group) 0.0
 }
@@ -73,6 +77,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells($group)
+  set area($group) [expr {$area($group) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 
   set sta_inst [sta::find_instance [$inst getName]]
   if {$sta_inst eq "NULL" || [$sta_inst liberty_cell] eq "NULL"} {
@@ -99,21 +104,27 @@ if {$counted == 0} {
 
 # Report
 set total_leakage 0.0
-puts [format "%-22s %8s %8s %14s" Group Cells Share "Leakage (uW)"]
+set counted_area [expr {$area(SLVT) + $area(LVT) + $area(RVT)}]
+puts [format "%-22s %8s %8s %12s %8s %14s" Group Cells Share "Area (um2)" Share "Leakage (uW)"]
 foreach group {SLVT LVT RVT macro physical} {
   set share ""
+  set area_share ""
   if {$group in {SLVT LVT RVT}} {
     set share [format "%.1f%%" [expr {100.0 * $cells($group) / $counted}]]
+    set area_share [format "%.1f%%" [expr {100.0 * $area($group) / $counted_area}]]
   }
   set label [dict get {SLVT SLVT LVT LVT RVT RVT macro "SRAM macros" physical "taps, fill and decaps"} $group]
   set microwatts "no model"
   if {$modelled($group)} {
     set microwatts [format %.2f [expr {1e6 * $leakage($group)}]]
   }
-  puts [format "%-22s %8d %8s %14s" $label $cells($group) $share $microwatts]
+  puts [format "%-22s %8d %8s %12.1f %8s %14s" $label $cells($group) $share $area($group) $area_share $microwatts]
   set total_leakage [expr {$total_leakage + $leakage($group)}]
 }
-puts [format "%-22s %8d %8s %14.2f" "Total" [expr {$counted + $cells(macro) + $cells(physical)}] "" [expr {1e6 * $total_leakage}]]
+puts [format "%-22s %8d %8s %12.1f %8s %14.2f" "Total" [expr {$counted + $cells(macro) + $cells(physical)}] "" \
+  [expr {$counted_area + $area(macro) + $area(physical)}] "" [expr {1e6 * $total_leakage}]]
+puts [format "Logic leakage (standard cells with a function): %.2f uW; SRAM leakage (estimate): %.2f uW" \
+  [expr {1e6 * ($leakage(SLVT) + $leakage(LVT) + $leakage(RVT))}] [expr {1e6 * $leakage(macro)}]]
 puts "Shares count the $counted standard cells with a logic function. The SRAM leakage comes from their typical-only models and is an estimate."
 
 # Targets
@@ -131,6 +142,10 @@ if {$rvt_share < 35.0} {
   incr failures
 } else {
   puts [format "PASS RVT share %.1f%%, at least 35%%" $rvt_share]
+}
+if {$failures && [info exists ::env(VT_REPORT_ONLY)]} {
+  puts "vt_census: $failures targets unmet, reported only (VT_REPORT_ONLY)"
+  exit 0
 }
 if {$failures} {
   puts "vt_census: $failures failed"
