@@ -17,7 +17,7 @@ $(BUILD)/sums/grt: $(BUILD)/4_cts.odb flow/global_route.tcl flow/regions.tcl flo
 $(BUILD)/sums/route: $(BUILD)/5_1_grt.odb flow/route.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
-$(BUILD)/sums/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/clock_eco.tcl flow/eco_route.tcl flow/regions.tcl flow/load.tcl \
+$(BUILD)/sums/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/regions.tcl flow/load.tcl \
 		$(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 

@@ -53,7 +53,6 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-source flow/clock_eco.tcl
 # Run 007's sign-off read the same setup and hold as this extraction, so
 # setup is repaired to the limit itself and a met block is left alone.
 repair_design
@@ -70,8 +69,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]
-      && $inst ni $clock_eco_moved} {
+  if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

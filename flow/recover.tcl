@@ -1,33 +1,4 @@
-# Leakage recovery on the repaired, routed database
-#
-# Cells are swapped to the next higher Vt (SLVT to LVT, LVT to RVT) where
-# their slack allows it. A swap keeps the cell's footprint, so the routing
-# stays as it is: a pair of flavours is used only where the two masters have
-# the same size, pins and pin shapes, and obstructions.
-#
-# Plan
-# - Margins: every endpoint keeps 15 ps of setup at SS and 5 ps of hold at
-#   FF, or its slack before the recovery where that was lower.
-# - Order: rounds at falling thresholds of the cell's worst setup slack at
-#   SS (RECOVER_THRESHOLDS). In a round, every eligible cell goes one step
-#   up; a cell can step twice over the rounds.
-# - After each round the timing is updated, and the cells of the round that
-#   lie on a path below its margin, or drive a pin over its slew or
-#   capacitance limit, go back to their Vt.
-# - Kept at their Vt:
-#   . the cells of the paths that the specification names as critical (the
-#     pixel path's table reads and interpolations, multiplies and dither add
-#     in u_degamma, u_apply, u_regamma and u_dither, and the solver's sum
-#     across lanes in u_solver) while their slack is under 60 ps at SS, so
-#     that the first paths to move at integration keep their room;
-#   . the clock tree above its leaves and the clock gates, whose delay
-#     every register behind them shares: the port budgets, the SRAM leads
-#     and aclk's alignment with clk were built on it;
-#   . cells whose output slew at SS is above 80% of the 320 ps limit.
-# - Clock leaves (buffers that drive only register clock pins) are tried
-#   last, and only where their registers are early (at least 15 ps before the
-#   latest register of the clock), so that the later arrival also narrows
-#   the skew; a swap that makes the clock's latest arrival later goes back.
+# Leakage recovery on the routed database
 
 set ::clock_tree_built 1
 set stage_input $::env(RESULTS_DIR)/5_3_eco.odb
@@ -35,12 +6,20 @@ source flow/load.tcl
 read_spef -corner slow $::env(RESULTS_DIR)/5_3_eco.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_3_eco.spef
 
+# Margins
+# Every endpoint keeps 15 ps of setup at SS and 5 ps of hold at FF, or its
+# slack before the recovery where that was lower. The pixel path's tables,
+# multiplies and dither add and the solver's sum across lanes keep their Vt
+# under 60 ps, so that the paths that wanted SLVT keep room for integration.
+# Cells whose output slew at SS is over 80% of the 320 ps limit are left.
 set setup_margin 15.0
 set hold_margin 5.0
 set critical_margin 60.0
 set critical_units {u_degamma u_apply u_regamma u_dither u_solver}
 set slew_share 0.8
 set leaf_early 15.0
+# Rounds at falling setup slack, one Vt step a round (SLVT to LVT, LVT to
+# RVT), so a cell with room steps twice.
 if {[info exists ::env(RECOVER_THRESHOLDS)]} {
   set thresholds $::env(RECOVER_THRESHOLDS)
 } else {
@@ -58,6 +37,8 @@ proc note {text} {
 }
 
 # Flavour pairs with the same footprint
+# A swap keeps the routing, so only masters with equal size, pin shapes and
+# routing obstructions are paired.
 proc master_shapes {master} {
   set shapes [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
@@ -126,10 +107,10 @@ note [format "before: worst setup %.1f ps at SS, worst hold %.1f ps at FF; %d se
   [array size base_setup] [array size base_hold]]
 
 # Clock network
-# Traced from the clock ports through buffers, inverters and clock gates to
-# the register and SRAM clock pins, so that the tree's own buffers and the
-# skew buffers added after it are all found. A leaf drives register clock
-# pins only.
+# The tree above the leaves keeps its Vt: every register behind it shares
+# its delay, and the port budgets, SRAM leads and aclk's alignment were built
+# on it. Traced from the ports, so the skew buffers added after the tree are
+# found too.
 foreach pin [all_registers -clock_pins] {
   if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
     set register_clock([get_full_name $pin]) 1
@@ -416,6 +397,8 @@ foreach threshold $thresholds {
 }
 
 # Clock leaves
+# Only leaves whose registers are at least 15 ps ahead of the clock's latest
+# register, so the later arrival also narrows the skew.
 proc register_arrivals {} {
   set result {}
   foreach pin [all_registers -clock_pins] {
