@@ -70,9 +70,26 @@ single-cycle paths at the ``clk`` period and pass no synchronizer. Inside the
 block the ``aclk`` tree is balanced to the insertion delay of the ``clk``
 tree. The parent's clock tree must also balance the two clock pins of the
 block, because any skew between them adds to every crossing path. The
-block's constraints carry an uncertainty of 28 ps for setup and 8 ps for hold,
-and the insertion delay of each clock will come from the routed run's clock
-tree report. The block has no asynchronous clock.
+block's constraints carry an uncertainty of 28 ps for setup and 8 ps for hold.
+The block has no asynchronous clock.
+
+The routed block's trees, from the clock ports to the register clock pins
+(own ``clock-tree`` check, run 010, with the functional constraints and the
+input driver on the clock ports):
+
+=========  =========  ==================  ==================
+Clock      Corner     Mean insertion      Register spread
+=========  =========  ==================  ==================
+``clk``    SS         449.6 ps            418.0 to 502.5 ps
+``aclk``   SS         436.7 ps            431.1 to 446.3 ps
+``clk``    FF         255.7 ps            235.0 to 298.5 ps
+``aclk``   FF         251.8 ps            247.8 to 258.8 ps
+=========  =========  ==================  ==================
+
+The ``aclk`` mean lies 13.0 ps before the ``clk`` mean at SS, so the parent
+must deliver the two clock edges to the block's pins aligned. The SRAM clock
+pins are clocked 45 to 88 ps ahead of the ``clk`` registers' mean at SS on
+purpose, to give their address and data hold.
 
 Resets
 ------
@@ -101,6 +118,27 @@ The tables and the SRAMs keep their contents through either reset. The tables
 hold no defined value after power-up, so software loads them before it enables
 the block. While either domain is in reset, the AXI port holds ``AWREADY``,
 ``WREADY`` and ``ARREADY`` low.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers of
+the port's clock, so the parent's tree must allow for the insertion delay
+above. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF. An
+input budget is the delay outside the block before the edge, and an output
+budget the time the parent needs after the port.
+
+====================================  ========  ==================  ================
+Ports                                 Clock     Func, max / min     Shift, max / min
+====================================  ========  ==================  ================
+``pix_in_*``                          ``clk``   430 / 0 ps          2.0 ns / 0
+``pix_out_*``                         ``clk``   380 / 0 ps          2.0 ns / 0
+AXI4-Lite, ``frame_irq``              ``aclk``  1,000 / 0 ps        2.0 ns / 0
+``scan_in[7:1]``, ``scan_out[7:1]``   ``clk``   200 / 0 ps          2.0 ns / 0
+``scan_in[0]``, ``scan_out[0]``       ``aclk``  200 / 0 ps          2.0 ns / 0
+``scan_en``                           ``clk``   held low            2.0 ns / 0
+``rst_n``, ``aresetn``                none      946.9 ps max delay  not timed for hold
+====================================  ========  ==================  ================
 
 AXI4-Lite master
 ----------------
@@ -200,8 +238,8 @@ latches. ``scan_en`` high selects shift and holds every clock gate open. Shift
 runs at 200 MHz on both clocks, with 2.0 ns budgets each way on the scan ports
 and on ``scan_en``, whose change between shift and capture is timed in the
 shift mode.
-``scan_en`` must be held low in functional operation. The chain lengths will be
-given by the scan insertion report. The six SRAM macros have no test logic of
+``scan_en`` must be held low in functional operation. Chain 0 holds 388 flops
+and chains 1 to 7 hold 1,382 or 1,383 each. The six SRAM macros have no test logic of
 their own, and the debug windows reach every word of them in bypass.
 
 Floorplan and power
@@ -228,12 +266,33 @@ limit is a static IR drop of 3% per rail from those pins to its cells, taking
 each 256x64 SRAM at 3 mW and each 256x128 at 5 mW. The drop of
 the parent's grid down to the M9 pins comes on top of that, because drops add,
 so the chip's IR budget must be shared out and the parent level must keep its
-own share. The block's power on the sustained workload and its drop will come
-from sign-off's power and ir checks on the routed block.
+own share. On the sustained workload the routed block draws 60.6 mW at TT (39.9 mW of
+it in the SRAMs, an estimate), and its own static drop from the M9 pins is
+0.58% (4.1 mV), which leaves most of the 3% for the parent's grid (sign-off
+``power`` and ``ir``, run 010).
 
 The block stays powered in always-on display, so its leakage counts in
-standby. The Vt census and the TT leakage before and after leakage recovery
-will come from the Vt report of the routed run.
+standby. After closure, cells with setup margin were swapped to a higher Vt
+on the routed database (SLVT to LVT, LVT to RVT, same footprint, no
+rerouting).
+
+Standard cells with a logic function by Vt, and leakage at TT (own
+``vt-census`` check on the same routed database before and after the
+recovery, run 010):
+
+========  ================  ================  =================  =================
+Vt        Cells before      Cells after       Leakage before     Leakage after
+========  ================  ================  =================  =================
+SLVT      13,549 (16.5%)    1,454 (1.8%)      137.00 uW          14.80 uW
+LVT       19,187 (23.3%)    5,532 (6.7%)      43.88 uW           9.75 uW
+RVT       49,474 (60.2%)    75,224 (91.5%)    3.68 uW            8.44 uW
+Logic                                         184.56 uW          33.00 uW
+SRAMs                                         773.40 uW          773.40 uW
+========  ================  ================  =================  =================
+
+The SRAM leakage comes from the typical-only fakeram models and is an
+estimate, and it dominates the block's standby leakage. Taps, fill and decap
+cells have no leakage model and are not counted.
 
 Hand-off views
 --------------
@@ -250,6 +309,15 @@ Netlist          Routed Verilog netlist, with scan, clock tree and Vt recovery
 SPEF             Parasitics extracted from the routed layout
 SDC              Constraints of the ``func`` and ``shift`` modes
 ===============  ===============================================================
+
+Each Liberty model was written in a session of its own corner, from the
+functional constraints without the input driver. The models carry no OCV
+derate, and their input setup and hold arcs take none at the top either. Read
+on a one-instance top against the block's flat timing (run 010), they were
+16 to 22 ps optimistic on input setup, 17 to 24 ps on input hold and 11 to
+16 ps on output hold, and within 3 ps on output setup. The parent must keep
+25 ps of margin on the block's inputs and outputs when it times with the
+models, or time the block flat from the netlist and SPEF.
 
 The SRAMs are ``fakeram_256x64`` and ``fakeram_256x128`` macros, whose models
 come in one typical view only. Every figure that rests on them is an estimate:

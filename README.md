@@ -8,7 +8,7 @@ panel under its current budget, and applies both to the next frame with a fixed
 16-cycle pixel latency. The block has two solver lanes, six SRAMs and about
 70,000 logic cells, and it is laid out flat.
 
-![Placement by unit, run 009](doc/layout.png)
+![Placement by unit, run 010](doc/layout.png)
 
 The specification (`doc/specification.rst`) gives every number and rule of the
 function, the floorplan and the power grid. The ports and registers are in
@@ -16,27 +16,26 @@ function, the floorplan and the power grid. The ports and registers are in
 notes for chip integration in `doc/integration.rst`. `runs/` records every run
 that decided something.
 
-## Status
+## Release 1.0
 
-**Not signed off.** The whole sign-off run on the routed block of run 009
-ends in SIGNOFF FAIL: setup now meets at every corner (+24.6 ps at SS) and the
-router left no marker, but hold misses by up to 6.5 ps on 3 scan-input
-endpoints and 52 pins on two nets exceed the 320 ps slew limit at SS. The
-repair stage on the routed database fixes both in its own reports, but its
-router stopped with DRT-1231 (a pin without access point), so `make signoff`
-from a clean checkout stops at that stage. The own clock-tree check fails on
-the skew of `clk` (86.0 ps at SS against 60). Each open item stands in
-`signoff/pending` with its figure and cause.
+**Signed off.** The whole sign-off run on run 010's final database ends in
+SIGNOFF PASS (28 checks), and so does the run with the release bars
+(`--release`, 29 checks). Setup, hold and the electrical limits are met at
+SS, TT and FF in both modes after leakage recovery, which took the logic's
+leakage at TT from 184.6 to 33.0 uW. Every own check passes but one: the
+`clk` tree's registers spread 84.5 ps at SS against the project's 60 ps,
+which stays open in `signoff/pending` with its cause, so `make signoff`
+exits non-zero on that check although sign-off itself passes.
 
 RTL freeze: commit 1a3d908. From then on CI also runs coverage, and every RTL
 change needs a reason from a report, a review or a failing test in its commit
 message. No RTL change has been made since.
 
-Unless the table says otherwise, figures come from the whole sign-off run of
-run 009 (`signoff run signoff/pilchard_dpl.toml -D build=build/route9`), on the
-routed database of the scripts at commit b01b1d7, finished without the repair
-stage, and from the own checks on the same database. `runs/signoff.csv` holds
-them (`--record`).
+Figures come from run 010: the back end from run 009's routed database
+(the repair on the routed database, leakage recovery, final database, GDS and
+views with the scripts of commit 6f9ba15), the whole sign-off run on it
+(`signoff run signoff/pilchard_dpl.toml`) and the own checks on the same
+database. `runs/010_repair_recovery_release.rst` has the details.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
@@ -45,28 +44,30 @@ them (`--record`).
 | Full 47 x 29 solve within 51,200 cycles | 23,296 (`FIGURE solve_cycles`) | sign-off bench, `+test=solve_full` |
 | Bench, coverage (90% lines and branches), mutants | PASS; 99.0% of lines, 97.9% of branches; 50 mutants caught, none survived | sign-off |
 | Gate-level simulation, synthesized and final netlists | PASS, 24 of 24 runs | sign-off `gatesim` |
-| Equivalence with the synthesized netlist and the RTL | PASS, PASS | sign-off `equiv`, `rtl` |
-| `clk` 946.9 ps at SS, setup, with 5% OCV | met, +24.6 ps at SS (+255.8 at TT, +315.5 at FF) | sign-off `slack` |
-| Hold at SS and FF | missed by 6.5 ps at FF on 3 scan-input endpoints and by 2.7 ps at SS on 1, in both modes | sign-off `slack` |
-| Slew, capacitance, fanout | 52 pins over 320 ps at SS (worst 352 ps), 42 at TT, 61 at FF, all on two nets of the solver; capacitance and fanout met | sign-off `electrical` |
+| Equivalence with the synthesized netlist and the RTL | PASS (75 outputs, 10,068 registers), PASS (10,229 of 10,231 registers proved, 2 on 20,000 random cycles) | sign-off `equiv`, `rtl` |
+| `clk` 946.9 ps at SS, setup, with 5% OCV | met, +15.2 ps at SS after leakage recovery (+24.7 before) | sign-off `slack`, `mode_slack` |
+| Hold at SS and FF | met, +5.2 ps at FF and +20.1 ps at SS, in both modes | sign-off `slack`, `mode_slack` |
+| Slew, capacitance, fanout | met at SS, TT and FF | sign-off `electrical` |
 | Routing, DRC, LVS | no router marker; DRC PASS; LVS PASS | sign-off `routing`, `drc`, `lvs` |
-| Outline 2:1 at 53% starting utilization, at most 32,500 um2 | die 254.88 x 127.44 um (32,482 um2), core 246.24 x 123.12 um, 53.0% at the floorplan, 56.6% after routing | `check-floorplan`, sign-off `goals` |
+| Outline 2:1 at 53% starting utilization, at most 32,500 um2 | die 254.88 x 127.44 um (32,482 um2), core 246.24 x 123.12 um, 53.0% at the floorplan | `check-floorplan`, sign-off `goals` |
 | Keep-out 24 x 24 um, no cells, no M1 to M7 | PASS, nothing in it | `check-keepout` |
-| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 528,313 um | sign-off `routing` |
-| Power on the workload | 61.5 mW at TT, of which 39.9 mW SRAMs (estimate) | sign-off `power` |
+| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 528,359 um | sign-off `routing` |
+| Power on the workload | 60.6 mW at TT, of which 39.9 mW SRAMs (estimate) and 0.81 mW leakage | sign-off `power` |
 | Static IR drop within 3% per rail | 0.58% (4.1 mV), fed over the M9 pins of each rail | sign-off `ir` |
-| SLVT at most 32%, RVT at least 35% | 16.5% SLVT, 60.2% RVT | `vt-census` |
-| Leakage at TT | 958 uW, of which 773 uW SRAMs (estimate from typical-only models) | `vt-census` |
-| Clock trees | `clk` registers spread 86.0 ps at SS and 63.6 ps at FF (limit 60); `aclk` 15.0 ps, its mean 7.2 ps before `clk`'s (limit 30); SRAM clock pins 38.7 to 81.3 ps ahead of the registers at SS (at most 130) | `clock-tree` |
-| Size | 70,258 logic cells (LANES = 2), 75,382 cells in the synthesized netlist | sign-off `size` |
-| Full scan, 8 chains, clock gating | 8 chains (388 `aclk` flops in chain 0, 1,382 or 1,383 in chains 1 to 7) flushed in simulation; 248 clock gates | `scan-shift`, run 004 |
+| SLVT at most 32%, RVT at least 35%, after leakage recovery | 1.8% SLVT, 91.5% RVT (16.5% and 60.2% before) | `vt-census` |
+| Leakage at TT | logic 33.0 uW (184.6 uW before recovery); SRAMs 773.4 uW (estimate from typical-only models) | `vt-census` |
+| Clock trees | `clk` registers spread 84.5 ps at SS and 63.6 ps at FF (limit 60, open); `aclk` 15.2 ps, its mean 13.0 ps before `clk`'s (limit 30); SRAM clock pins 45.0 to 87.6 ps ahead of the registers at SS (at most 130) | `clock-tree` |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes; abstract and netlist read back clean | `make views`, `check-views` |
+| Size | 70,258 logic cells (LANES = 2), 75,382 cells in the synthesized netlist, 82,210 placed after tree and repair | sign-off `size` |
+| Full scan, 8 chains, clock gating | 8 chains (388 `aclk` flops in chain 0, 1,382 or 1,383 in chains 1 to 7) flushed in simulation of the final netlist; 248 clock gates | `scan-shift`, run 004 |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off of
 this block: only SIGNOFF PASS from `signoff run signoff/pilchard_dpl.toml`
 signs the block off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME`
-(`/opt/orfs/flow`) with its ASAP7 platform, OpenROAD, Yosys with `read_slang`,
+(`/opt/orfs/flow`) with its ASAP7 platform, OpenROAD, OpenSTA (`sta`, for the
+view check), Yosys with `read_slang`,
 Verilator 5, Icarus Verilog and Tcl 8.6. `.ci/run` checks that they are there
 and installs the few Debian packages it needs.
 
@@ -81,8 +82,10 @@ under `/var/cache`); it is not committed.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model-test` | The reference model's self-test (`tests/model_tb.sv`) |
 | `make place` | Synthesis, floorplan with scan flops, pins, regions and grid, placement |
-| `make finish` | Scan chains, clock trees, global and detailed routing, the repair on the routed database, final database and parasitics |
+| `make finish` | Scan chains, clock trees, global and detailed routing, the repair on the routed database, leakage recovery, final database and parasitics |
+| `make recover` | Leakage recovery by Vt swaps on the repaired, routed database, with the Vt census, TT leakage and both modes' slack at SS and FF before and after (`reports/5_4_*`) |
 | `make gds`, `make views` | GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
+| `make check-views` | Reads each view with the tool that uses it and tables the Liberty models' port timing against flat timing |
 | `make own-checks` | The project's own checks (below) on the routed database |
 | `make signoff` | Everything from a clean checkout to GDS and views, the own checks and the whole sign-off run |
 
@@ -98,7 +101,8 @@ item and exits non-zero on any miss. A missing input, an unreadable line or a
 tool that stops counts as a miss. Each was seen to fail on a bad input made
 for it (a planted cell and wires in the keep-out, a netlist with one scan flop
 bypassed, RTL copies with a reset removed, a database with most cells moved to
-SLVT, a rotated SRAM, buffers with no supply).
+SLVT, a rotated SRAM, buffers with no supply, an abstract whose M3
+obstruction covers the keep-out, a pin list with a port missing).
 
 | Script | Make target | What it checks |
 |---|---|---|
@@ -109,6 +113,7 @@ SLVT, a rotated SRAM, buffers with no supply).
 | `scripts/vt_census.tcl` | `vt-census` | Cells by Vt against SLVT at most 32% and RVT at least 35%, and leakage at TT |
 | `scripts/clock_tree.tcl` | `clock-tree` | With the functional constraints, at SS and FF: skew of the `clk` and `aclk` trees over their register clock pins, the gap between the two trees' mean arrivals, and every SRAM clock pin ahead of its registers' mean by at most 130 ps |
 | `scripts/scan_shift.tcl`, `tests/scan_shift_tb.sv` | `scan-shift` | The routed netlist shifts a random pattern through all eight chains with `scan_en` high, and each `scan_out` shows it after exactly the chain length |
+| `scripts/check_views.tcl` | `check-views` | The abstract in OpenROAD: every signal pin on an edge, supply pins on M9 alone, obstructions on M1 to M7 and none in the keep-out corner; the routed netlist linked, with six SRAMs and the abstract's pins as its ports |
 | `tests/model_tb.sv` | `model-test` | The reference model's self-test, including the DR-1 round trip of every code |
 
 The reset simulation releases both resets together; the testbench covers each
@@ -126,37 +131,29 @@ Closed:
 - Reference model with its self-test, and the generators of the dither rule
   and of the test curves.
 - The whole RTL at full size, frozen; the testbench's twelve runs, coverage
-  and mutants pass in sign-off (no mutant survives), and so does gate-level
-  simulation of both netlists.
+  and mutants pass in sign-off, and so does gate-level simulation of both
+  netlists.
 - A 2:1 die of 254.88 x 127.44 um (32,482 um2) around the 53% core.
 - Constraints for `func` and `shift`, with `scan_en` timed in `shift`.
-- Scan chains, clock trees, global and detailed routing with no router
-  marker left, GDS, and a whole sign-off run (run 009) in which every check
-  but `slack` (hold) and `electrical` (slew) passes on the design; `routing`
-  and `record` failed only on a stale pending row and on figures that moved,
-  and the row is gone and the figures are recorded.
-- Setup at every corner, from a parasitic estimate set from run 007's
-  extraction (`flow/load.tcl`) and repair margins that cover the measured gap.
-- The own checks on the routed database, but for the `clk` skew below; the
-  `aclk` balance and the SRAM clock lead pass.
-- Hand-off views of run 009's database (`build/route9/views`): abstract,
-  Liberty at SS, TT and FF written one corner a session, netlist, SPEF, GDS
-  and each mode's SDC.
+- Scan chains, clock trees, global and detailed routing, and the repair on
+  the routed database, which now routes with the whole router and reruns it
+  for a pin without access point (DRT-1231). Setup, hold and the electrical
+  limits are met at every corner in both modes.
+- Leakage recovery on the routed database: 37,845 Vt swaps, logic leakage at
+  TT from 184.6 to 33.0 uW, with 15 ps of setup and 5 ps of hold kept.
+- Hand-off views from the final database, each read back by its tool.
+- The own checks but the `clk` skew below.
 
 Open (see `signoff/pending`):
 
-- Hold misses by up to 6.5 ps at FF on 3 scan-input endpoints, and 52 pins on
-  two nets of the solver exceed the slew limit at SS. The repair stage
-  (`flow/eco.tcl`) adds 4 hold and 2 slew buffers for them, but its router,
-  which routes only the changed nets (`flow/route_nets.tcl`), stopped with
-  DRT-1231 six minutes into its first iteration. `make signoff` and `make
-  finish` from a clean checkout therefore stop at the repair stage, and run
-  009's final database was made in a copy of the build whose finish read the
-  routed database directly.
-- The `clk` tree's registers spread 86.0 ps at SS and 63.6 ps at FF (the
+- The `clk` tree's registers spread 84.5 ps at SS and 63.6 ps at FF (the
   project's limit is 60 ps). The latest hang behind tree buffers that
-  legalization pushed out of the SRAM cluster.
-- The repair stage's router still visits the whole die in each iteration,
-  so it is not yet the incremental route that a small repair needs.
+  legalization pushed out of the SRAM cluster, 40 um from their loads.
+  Moving them on the routed database broke hold by up to 59.6 ps (run 010),
+  so the fix belongs in the tree stage and needs a new route.
+- The Liberty models are up to 24 ps optimistic on the input pins and 16 ps
+  on output hold against flat timing (`doc/integration.rst`).
 - The line-start and frame-start rule of the stream must be confirmed with the
   display pipe (`doc/integration.rst`).
+- Every SRAM figure (timing through them, their power, leakage and the IR
+  drop) rests on typical-only fakeram models and is an estimate.
