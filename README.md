@@ -18,6 +18,8 @@ that decided something.
 
 ## Release 1.0
 
+Release 1.0 is commit 3f82274.
+
 **Signed off.** The whole sign-off run on run 010's final database ends in
 SIGNOFF PASS (28 checks), and so does the run with the release bars
 (`--release`, 29 checks). Setup, hold and the electrical limits are met at
