@@ -6,18 +6,18 @@ VIEWS := $(BUILD)/views
 .PHONY: cts grt route eco recover finish gds views check-views
 
 # Stage inputs by content
-$(BUILD)/sums/cts: $(BUILD)/3_place.odb flow/cts.tcl flow/scan_stitch.tcl flow/regions.tcl \
+$(BUILD)/sums/cts: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_cells.tcl flow/scan_stitch.tcl \
 		flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
-$(BUILD)/sums/grt: $(BUILD)/4_cts.odb flow/global_route.tcl flow/regions.tcl flow/load.tcl \
+$(BUILD)/sums/grt: $(BUILD)/4_cts.odb flow/global_route.tcl flow/clock_cells.tcl flow/load.tcl \
 		$(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
 $(BUILD)/sums/route: $(BUILD)/5_1_grt.odb flow/route.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
-$(BUILD)/sums/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/regions.tcl flow/load.tcl \
+$(BUILD)/sums/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/load.tcl \
 		$(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 

@@ -45,3 +45,8 @@ export LANE_REGION_UTILIZATION = 0.5
 
 # Placement
 export PLACE_DENSITY = 0.65
+# One free site each side of every cell. Run 009's router left about 4,000
+# M2 and M3 spacing and end-of-line markers after three iterations among
+# abutted cells by the SRAM pin edges, where global routing had room.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1

@@ -17,34 +17,11 @@ repair_design -slew_margin 20 -cap_margin 20
 # The placer puts a clock gate by its enable logic, up to 40 um from the
 # registers it gates, and the gated tree then needs a level more than its
 # neighbours (run 007: the accumulator's registers 50 ps behind the mean).
-# Each gate moves to the middle of its registers.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach load [$gated getITerms] {
-    if {[[$load getMTerm] getIoType] eq "INPUT"} {
-      lassign [[$load getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs]} {
-    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    incr moved
-  }
-}
-utl::info FLW 506 "$moved clock gates moved to their registers"
-source flow/regions.tcl
-detailed_placement
+# Each gate goes to the free site nearest the middle of its registers.
+source flow/clock_cells.tcl
+set clock_report $::env(REPORTS_DIR)/4_cts_clock_cells.txt
+file delete -force $clock_report
+place_clock_cells $clock_report
 
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on the tree of the clock gates, so
@@ -61,60 +38,29 @@ foreach inst [$block getInsts] {
 # Trees
 # Clock buffers take the Vt of the flops. The tree builder puts the clock
 # gates on a tree of their own and delays it to match the registers' tree.
+# Its dummy loads (840 inverters on this placement) only slow light leaves
+# down, which the register groups' buffers below do for less switched
+# capacitance, so it adds none.
 set vt [lindex [split [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0] _] end]
 clock_tree_synthesis \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
   -root_buf BUFx12_ASAP7_75t_$vt \
   -sink_clustering_enable \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
-# Clock buffers near their loads
-# The tree builder puts some buffers of the gated trees over the SRAMs, and
-# legalization then pushes them into the pin channel, up to 65 um from the
-# flops they drive, whose wires reached 420 ps of slew at global route. A
-# buffer more than 20 um from the middle of its loads is moved there first.
-set far_limit [expr {20 * [$block getDbUnitsPerMicron]}]
-set moved 0
-set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm aclk] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![regexp {^(BUF|ICG)} $master]} {
-      continue
-    }
-    set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    lappend nets $output
-    if {![string match BUF* $master]} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach load [$output getITerms] {
-      if {[[$load getMTerm] getIoType] eq "INPUT"} {
-        lassign [[$load getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {![llength $xs]} {
-      continue
-    }
-    set middle_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set middle_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    lassign [$inst getLocation] x y
-    if {abs($x - $middle_x) + abs($y - $middle_y) > $far_limit} {
-      $inst setLocation $middle_x $middle_y
-      incr moved
-    }
-  }
-}
-utl::info FLW 505 "$moved clock buffers moved to their loads"
+# Clock buffers beside their loads
+# The tree builder moves the clock gates to its own places, off the sites,
+# so they are placed again with the buffers. The report holds, for the same
+# tree, each buffer's move and its distance to its loads under plain
+# legalization, and then with the clock cells placed first.
+array unset ::clock_cell_placed
+plain_legalization $clock_report
+place_clock_cells $clock_report
+set ::split_leaves 0
+utl::info FLW 523 "[split_far_leaves 20] leaf buffers added for far registers"
+place_clock_cells $clock_report
+clock_cell_distances tree $clock_report
 
 # Register groups balanced
 # The tree builder balances the gated trees against the ungated one only
@@ -335,6 +281,7 @@ utl::info FLW 507 [format "clk registers from %.1f to %.1f ps at slow, target %.
 balance_groups [register_groups gate] $target $balance_tolerance $delay_master
 set split [split_mixed_leaves [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]]
 utl::info FLW 510 "$split leaf buffers split off tree buffers"
+utl::info FLW 523 "[split_far_leaves 20] leaf buffers added for far registers"
 estimate_parasitics -placement
 balance_groups [register_groups leaf] $target $balance_tolerance $delay_master
 set hoisted [hoist_late_leaves [register_groups leaf] $target [expr {3 * $balance_tolerance}]]
@@ -357,7 +304,7 @@ utl::info FLW 509 [format "%d skew buffers, clk registers from %.1f to %.1f ps a
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set clock_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]
-set target [expr {[mean_clock_arrival clk slow] - 130.0}]
+set sram_target [expr {[mean_clock_arrival clk slow] - 130.0}]
 set taps_of [dict create]
 foreach {pin root} $sram_clocks {
   if {![dict exists $taps_of $root]} {
@@ -389,7 +336,7 @@ foreach {pin root} $sram_clocks {
   set best 1e12
   foreach {net arrival x y} [dict get $taps_of $root] {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {abs($arrival - $target) < 25.0 && $distance < $best} {
+    if {abs($arrival - $sram_target) < 25.0 && $distance < $best} {
       set best $distance
       set nearest $net
       set tap [list $x $y]
@@ -472,54 +419,19 @@ while {abs($gap) > $step / 2 && $added < 40} {
 # now exists, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+place_clock_cells $clock_report
 estimate_parasitics -placement
 
-source flow/regions.tcl
-detailed_placement
-estimate_parasitics -placement
-
-# Skew buffers at their loads, and a last balance
-# Legalization can move a skew buffer far from the gate or buffer that it
-# delays, when that load stands beside an SRAM (run 009: 38 um and 30 ps
-# late). Every skew buffer goes back to its load, the placement is made
-# legal again, and the groups are balanced once more on the legal places.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match *_skew_* [$inst getName]]} {
-    continue
-  }
-  set load $inst
-  while {[string match *_skew_* [$load getName]]} {
-    set next ""
-    foreach iterm [[[$load findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
-    set load $next
-  }
-  lassign [$load getLocation] x y
-  lassign [$inst getLocation] old_x old_y
-  if {abs($x - $old_x) + abs($y - $old_y) > 5 * [$block getDbUnitsPerMicron]} {
-    $inst setLocation $x $y
-    incr moved
-  }
-}
-utl::info FLW 512 "$moved skew buffers moved back to their loads"
-source flow/regions.tcl
-detailed_placement
-estimate_parasitics -placement
+# A last balance on the legal places
 balance_groups [register_groups gate] $target $balance_tolerance $delay_master
 balance_groups [register_groups leaf] $target $balance_tolerance $delay_master
-source flow/regions.tcl
-detailed_placement
+place_clock_cells $clock_report
 estimate_parasitics -placement
 set arrivals [register_spread]
 utl::info FLW 513 [format "%d skew buffers, clk registers from %.1f to %.1f ps at slow after legalization" \
   $::skew_buffers [lindex $arrivals 0] [lindex $arrivals end]]
+late_registers 40 $clock_report
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Timing repair at both corners
 # Scan enable is free in the flow's constraints, so shift paths get their
@@ -533,8 +445,8 @@ repair_timing -setup -setup_margin 15
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10
 
-source flow/regions.tcl
-detailed_placement
+legalize_around_clock_cells
+clock_cell_distances final $clock_report
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

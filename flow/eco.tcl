@@ -78,7 +78,6 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-source flow/regions.tcl
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 set stage_input $::env(RESULTS_DIR)/4_cts.odb
 source flow/load.tcl
+source flow/clock_cells.tcl
 
 # Layers
 # Signals and clocks stay on M2 to M7, and M8 and M9 carry only the grid.
@@ -26,8 +27,7 @@ estimate_parasitics -global_routing
 # routing had passed.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-source flow/regions.tcl
-detailed_placement
+legalize_around_clock_cells
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 
@@ -51,8 +51,7 @@ repair_timing -hold -hold_margin 10
 # 750 ps on a 2-lane trial, which one more round cleared.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-source flow/regions.tcl
-detailed_placement
+legalize_around_clock_cells
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
 check_placement -verbose
 

@@ -25,6 +25,9 @@ if {[file extension $stage_input] eq ".v"} {
 
 read_sdc $::env(SDC_FILE)
 
+# Legalization keeps free sites beside every cell in each stage.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
 # Wire parasitics
 # The platform's clock estimate (51 ohm/um) is far above the M5 that the
 # tree is routed on (19 ohm/um), so clock nets take M5's figures.

@@ -12,44 +12,40 @@ buffer_ports -buffer_cell [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
 # Global placement
 # A first pass without pins lets the pins move to their cells, then the
 # placement is redone with timing and routability.
-global_placement -skip_io -density $::env(PLACE_DENSITY)
+set padding [list -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
+global_placement -skip_io -density $::env(PLACE_DENSITY) {*}$padding
 source flow/pins.tcl
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2 -min_distance 0.5
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$padding
 write_db $::env(RESULTS_DIR)/3_1_place_global.odb
+
+# Lane regions off
+# With padding, the legalizer crashes in its padding check on the cells of a
+# region (signal 11 in PlacementDRC::checkPadding). The regions have placed
+# the lanes by now, so they are taken off, and legalization and later repair
+# move cells only locally.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # Slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 report_floating_nets
 
-# Cells that repair put inside a lane region join its group. Legalization
-# would otherwise push them out of the region, up to half its width.
-proc join_lane_regions {} {
-  set block [ord::get_db_block]
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    set box [lindex [$region getBoundaries] 0]
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
-
 # Legalization
 # A second repair catches the nets that legalization lengthened, and the few
 # buffers it adds are legalized in place.
-join_lane_regions
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-join_lane_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose
