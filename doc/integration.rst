@@ -310,14 +310,45 @@ SPEF             Parasitics extracted from the routed layout
 SDC              Constraints of the ``func`` and ``shift`` modes
 ===============  ===============================================================
 
-Each Liberty model was written in a session of its own corner, from the
-functional constraints without the input driver. The models carry no OCV
-derate, and their input setup and hold arcs take none at the top either. Read
-on a one-instance top against the block's flat timing (run 010), they were
-16 to 22 ps optimistic on input setup, 17 to 24 ps on input hold and 11 to
-16 ps on output hold, and within 3 ps on output setup. The parent must keep
-25 ps of margin on the block's inputs and outputs when it times with the
-models, or time the block flat from the netlist and SPEF.
+Each Liberty model is written in a session of its own corner, from the
+functional constraints without the input driver. OpenROAD's model writer
+leaves out the constraints' OCV derates, the slew of the input driver and the
+min clock-to-output delays, and it takes the clock latency off the resets'
+max delay. Written that way, the models of release 1.0 were 16 to 22 ps
+optimistic on input setup, 17 to 24 ps on input hold and 11 to 16 ps on
+output hold against the block's flat timing (run 010). The same session
+therefore times every port flat, with the derates and a
+``BUFx2_ASAP7_75t_R`` driver on every input, and sets each setup and hold
+constraint and each clock-to-output table from that path. The driver's own
+delay is taken out again, because the parent adds its driver's delay at the
+model's pin. Every figure is then moved 0.5 ps towards pessimism so that
+rounding can never make it optimistic. Each clock-to-output arc has a second
+arc for min paths, and each input pin carries its min and max capacitance,
+as the block's own cells do.
+
+The models carry the block's OCV, so the parent must take its own derates
+off the model's cell, or they count twice. At SS this is
+``set_timing_derate -cell_delay -early 1.0`` and
+``set_timing_derate -cell_delay -late 1.0`` on
+``pilchard_dpl_ss/pilchard_dpl``, and likewise at TT and FF.
+
+``make check-views`` times every port through each model on a one-instance
+top, against the flat timing of the same database and SPEF at the same
+corner, and fails wherever a model is optimistic or more than 2 ps
+pessimistic, in setup or in hold. The table gives the pessimism in ps (flat
+slack less model slack) over all ports of each group. It was measured on the
+database after global routing (``5_1_grt.odb``), with parasitics estimated
+from the global routes, and the database after clock-tree synthesis gave
+the same figures. The detailed-routed database has not been checked with
+these models yet.
+
+=========  ===========  ==========  ============  ============
+Corner     Input setup  Input hold  Output setup  Output hold
+=========  ===========  ==========  ============  ============
+SS         0.5 to 0.6   0.5         0.5           0.5 to 0.6
+TT         0.5          0.5         0.5           0.5
+FF         0.5          0.5         0.5           0.5
+=========  ===========  ==========  ============  ============
 
 The SRAMs are ``fakeram_256x64`` and ``fakeram_256x128`` macros, whose models
 come in one typical view only. Every figure that rests on them is an estimate:

@@ -118,13 +118,20 @@ $(BUILD)/6_final.gds: $(BUILD)/sums/gds
 
 # Hand-off views
 # Each timing model is written in a session of its own corner, and each
-# mode's constraints in a session of their own.
+# mode's constraints in a session of their own. A model may be at most
+# VIEW_PESSIMISM_PS pessimistic at any port against flat timing, and never
+# optimistic; its header states the figure.
+VIEW_PESSIMISM_PS := 2
+
 views: $(VIEWS)/$(DESIGN).lef
 
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/sums/views
-	$(ORFS) run RUN_SCRIPT=flow/view_timing.tcl RUN_LOG_NAME_STEM=view_ss VIEW_CORNER=ss
-	$(ORFS) run RUN_SCRIPT=flow/view_timing.tcl RUN_LOG_NAME_STEM=view_tt VIEW_CORNER=tt
-	$(ORFS) run RUN_SCRIPT=flow/view_timing.tcl RUN_LOG_NAME_STEM=view_ff VIEW_CORNER=ff
+	$(ORFS) run RUN_SCRIPT=flow/view_timing.tcl RUN_LOG_NAME_STEM=view_ss VIEW_CORNER=ss \
+		VIEW_PESSIMISM_PS=$(VIEW_PESSIMISM_PS)
+	$(ORFS) run RUN_SCRIPT=flow/view_timing.tcl RUN_LOG_NAME_STEM=view_tt VIEW_CORNER=tt \
+		VIEW_PESSIMISM_PS=$(VIEW_PESSIMISM_PS)
+	$(ORFS) run RUN_SCRIPT=flow/view_timing.tcl RUN_LOG_NAME_STEM=view_ff VIEW_CORNER=ff \
+		VIEW_PESSIMISM_PS=$(VIEW_PESSIMISM_PS)
 	$(ORFS) run RUN_SCRIPT=flow/view_abstract.tcl RUN_LOG_NAME_STEM=view_shift SIGNOFF_MODE=shift
 	$(ORFS) run RUN_SCRIPT=flow/view_abstract.tcl RUN_LOG_NAME_STEM=view_func SIGNOFF_MODE=func
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
@@ -133,20 +140,23 @@ $(VIEWS)/$(DESIGN).lef: $(BUILD)/sums/views
 
 # Each view read once by the tool that uses it: the abstract and the netlist
 # in OpenROAD, each Liberty model in OpenSTA on a one-instance top, next to
-# the flat timing of the same database at the same corner. The port timing
-# table is a report; the abstract and netlist checks fail.
+# the flat timing of the same database at the same corner. All three fail on
+# a fault. The port timing fails at every port where a model is optimistic,
+# or more than VIEW_PESSIMISM_PS pessimistic, in setup or hold at any corner.
 check-views: $(VIEWS)/$(DESIGN).lef
 	VIEWS=$(VIEWS) PART=abstract KEEPOUT_UM=$$(sed -n 's/^export KEEPOUT_SIZE = //p' $(SETTINGS)) \
 		openroad -exit -no_init -no_splash scripts/check_views.tcl
 	VIEWS=$(VIEWS) PART=netlist KEEPOUT_UM=0 openroad -exit -no_init -no_splash scripts/check_views.tcl
-	rm -f $(VIEWS)/check_ports.txt
+	rm -f $(VIEWS)/check_ports.txt $(VIEWS)/check_flat_*.txt
 	for corner in ss tt ff; do \
 	  DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$$corner VIEWS=$(VIEWS) \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/view_ports.tcl \
 	    | grep '^view_ports' >> $(VIEWS)/check_ports.txt || exit 1; \
-	  MODEL=1 CORNER=$$corner VIEWS=$(VIEWS) sta -exit scripts/view_ports.tcl \
+	  MODEL=1 PESSIMISM_PS=$(VIEW_PESSIMISM_PS) CORNER=$$corner VIEWS=$(VIEWS) \
+	    sta -exit scripts/view_ports.tcl \
 	    | grep '^view_ports' >> $(VIEWS)/check_ports.txt || exit 1; \
 	done
 	cat $(VIEWS)/check_ports.txt
 	! grep -q FAIL $(VIEWS)/check_ports.txt
-	test $$(grep -c 'setup .* hold ' $(VIEWS)/check_ports.txt) -eq 12
+	test $$(grep -c ' \(inputs\|outputs\) setup .* hold ' $(VIEWS)/check_ports.txt) -eq 12
+	test $$(grep -c '^view_ports: compared ' $(VIEWS)/check_ports.txt) -eq 3

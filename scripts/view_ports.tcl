@@ -1,11 +1,14 @@
 # Port timing of the block, flat or through its Liberty model, at one corner
 # Usage, flat (openroad):  DATABASE=FILE SPEF=FILE CORNER=ss|tt|ff VIEWS=DIR
 #                          openroad -exit -no_init scripts/view_ports.tcl
-#        model (OpenSTA):  MODEL=1 CORNER=ss|tt|ff VIEWS=DIR sta -exit scripts/view_ports.tcl
-# Prints one line a port group: worst setup and hold slack, in ps, in the
-# functional mode, with the functional constraints that the views carry. The
-# model is timed on a one-instance top written here, whose ports have the
-# block's names and meet the block's pins directly.
+#        model (OpenSTA):  MODEL=1 CORNER=ss|tt|ff VIEWS=DIR PESSIMISM_PS=N
+#                          sta -exit scripts/view_ports.tcl
+# Worst setup and hold slack of every port, in ps, in the functional mode,
+# with the functional constraints that the views carry. The model is timed on
+# a one-instance top written here, whose ports have the block's names and
+# meet the block's pins directly. The flat run writes its figures to VIEWS,
+# and the model run fails at every port where the model is optimistic or more
+# than PESSIMISM_PS pessimistic against them.
 
 foreach name {CORNER VIEWS} {
   if {![info exists ::env($name)]} {
@@ -20,6 +23,10 @@ if {$corner ni {ss tt ff}} {
   exit 1
 }
 set model [info exists ::env(MODEL)]
+if {$model && (![info exists ::env(PESSIMISM_PS)] || ![string is double -strict $::env(PESSIMISM_PS)])} {
+  puts "view_ports: FAIL, PESSIMISM_PS is not set to a number"
+  exit 1
+}
 if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(PLATFORM_DIR)
 } else {
@@ -103,9 +110,8 @@ if {$model} {
 # block, which the top can't name; so the flat run also writes them for the
 # top, each budget moved by that register's clock arrival at this corner
 # (inputs later, outputs earlier),
-# and the model run reads that copy. The model's arcs carry no derate
-# (write_timing_model leaves them out), so the top's derates apply to its
-# delay arcs as they do to the flat cells; its setup and hold arcs take none.
+# and the model run reads that copy. The model's arcs carry the block's own
+# derates, so the top's derates are taken off the model's cell.
 set sdc $views/pilchard_dpl_func.sdc
 set top_sdc $views/check_top_$corner.sdc
 if {$model} {
@@ -114,6 +120,8 @@ if {$model} {
     exit 1
   }
   read_sdc $top_sdc
+  set_timing_derate -cell_delay -early 1.0 $cell
+  set_timing_derate -cell_delay -late 1.0 $cell
 } else {
   if {![file readable $sdc]} {
     puts "view_ports: FAIL, cannot read $sdc"
@@ -159,6 +167,7 @@ if {$model} {
   }
 }
 
+# Port slack
 proc worst {args} {
   # One path a group: the worst of the groups is taken.
   set worst none
@@ -168,27 +177,119 @@ proc worst {args} {
       set worst $slack
     }
   }
-  if {$worst eq "none"} {
-    return none
-  }
-  return [format %.1f $worst]
+  return $worst
 }
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
+
 set kind [expr {$model ? "model" : "flat"}]
-foreach {group from to} [list inputs $inputs {} outputs {} $outputs] {
-  set args {}
-  if {$from ne ""} {
-    lappend args -from $from
+set inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+set outputs [lmap port [all_outputs] {get_full_name $port}]
+foreach name [concat $inputs $outputs] {
+  set way [expr {$name in $inputs ? "-from" : "-to"}]
+  set port [get_ports $name]
+  dict set slacks $name [list [worst $way $port -path_delay max] [worst $way $port -path_delay min]]
+}
+
+# Worst of each group
+foreach group {inputs outputs} {
+  foreach check {setup hold} index {0 1} {
+    set worst($check) none
+    foreach name [set $group] {
+      set slack [lindex [dict get $slacks $name] $index]
+      if {$slack ne "none" && ($worst($check) eq "none" || $slack < $worst($check))} {
+        set worst($check) $slack
+      }
+    }
   }
-  if {$to ne ""} {
-    lappend args -to $to
-  }
-  set setup [worst {*}$args -path_delay max]
-  set hold [worst {*}$args -path_delay min]
-  if {$setup eq "none" || $hold eq "none"} {
+  if {$worst(setup) eq "none" || $worst(hold) eq "none"} {
     puts "view_ports: FAIL, $kind $corner $group has no timed path"
     exit 1
   }
-  puts "view_ports: $kind $corner $group setup $setup hold $hold"
+  puts [format "view_ports: %s %s %s setup %.1f hold %.1f" $kind $corner $group $worst(setup) $worst(hold)]
+}
+
+set flat_file $views/check_flat_$corner.txt
+if {!$model} {
+  set sink [open $flat_file w]
+  dict for {name figures} $slacks {
+    puts $sink [join [concat $name [lmap slack $figures {expr {$slack eq "none" ? "none" : [format %.3f $slack]}}]]]
+  }
+  close $sink
+  exit 0
+}
+
+# Model against flat
+# Pessimism is the flat slack less the model's. A port timed in one view
+# only fails as well.
+if {![file readable $flat_file]} {
+  puts "view_ports: FAIL, cannot read $flat_file (written by the flat run)"
+  exit 1
+}
+set source [open $flat_file]
+set flat_lines [split [string trimright [read $source] \n] \n]
+close $source
+set flat {}
+foreach line $flat_lines {
+  if {[llength $line] != 3} {
+    puts "view_ports: FAIL, unparsed line in $flat_file: $line"
+    exit 1
+  }
+  dict set flat [lindex $line 0] [lrange $line 1 2]
+}
+# The model also has the supply pins as inputs without arcs.
+dict for {name figures} $slacks {
+  if {![dict exists $flat $name]} {
+    if {$figures ne "none none"} {
+      puts "view_ports: FAIL, $corner $name is timed in the model only"
+      exit 1
+    }
+    dict set flat $name $figures
+  }
+}
+dict for {name figures} $flat {
+  if {![dict exists $slacks $name]} {
+    puts "view_ports: FAIL, $corner $name has no pin in the model"
+    exit 1
+  }
+}
+set bound $::env(PESSIMISM_PS)
+set failures 0
+set compared 0
+dict for {name figures} $slacks {
+  regexp {^([^\[]+)} $name -> bus
+  foreach check {setup hold} model_slack $figures flat_slack [dict get $flat $name] {
+    if {$model_slack eq "none" && $flat_slack eq "none"} {
+      continue
+    }
+    if {$model_slack eq "none" || $flat_slack eq "none"} {
+      puts "view_ports: FAIL, $corner $name $check is timed in one view only"
+      incr failures
+      continue
+    }
+    set pessimism [expr {$flat_slack - $model_slack}]
+    if {$pessimism < 0 || $pessimism > $bound} {
+      puts [format "view_ports: FAIL, %s %s %s flat %.1f model %.1f, pessimism %.1f ps outside 0 to %g" \
+        $corner $name $check $flat_slack $model_slack $pessimism $bound]
+      incr failures
+    }
+    incr compared
+    set key [list $bus $check]
+    if {![info exists low($key)] || $pessimism < $low($key)} {
+      set low($key) $pessimism
+    }
+    if {![info exists high($key)] || $pessimism > $high($key)} {
+      set high($key) $pessimism
+    }
+  }
+}
+foreach key [lsort [array names low]] {
+  lassign $key bus check
+  puts [format "view_ports: pessimism %s %s %s %.1f to %.1f" $corner $bus $check $low($key) $high($key)]
+}
+if {$compared == 0} {
+  puts "view_ports: FAIL, $corner no port compared"
+  exit 1
+}
+puts "view_ports: compared $corner $compared port checks, $failures outside 0 to $bound ps"
+if {$failures} {
+  exit 1
 }
