@@ -42,16 +42,14 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# Fill comes out so that new and resized cells find room, and is placed again
-# ahead of the router. The count of fillers that come back unchanged is
-# reported, because a changed filler next to a routed pin can break spacing.
+# The count of fillers that come back unchanged is reported, because a
+# changed filler next to a routed pin can break spacing.
 set fill {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     lappend fill "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
   }
 }
-remove_fillers
 global_route -start_incremental
 # Run 007's sign-off read the same setup and hold as this extraction, so
 # setup is repaired to the limit itself and a met block is left alone.
@@ -65,17 +63,47 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5
 
 # Only new and resized cells move
+# Fill comes out only within 5 um and one row of them, so that every other
+# cell keeps the neighbours that its pins were routed with. Runs 009 and 010
+# took out all fill and placed it again, and the router then stopped on a
+# scan flop's pin that the repair never touched (DRT-1231).
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
+  if {!([info exists before($name)] && $before($name) eq [[$inst getMaster] getName])} {
     lappend changed $inst
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {5 * $dbu}]
+set reach_y [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
+set windows {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend windows [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach window $windows {
+    lassign $window x_low y_low x_high y_high
+    if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+utl::info FLW 722 "$removed fillers taken out around [llength $changed] new and resized cells"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
@@ -123,7 +151,7 @@ foreach net $nets {
 utl::info FLW 720 "[llength $changed] cells added or resized, [llength $nets] nets to route again"
 global_route -end_incremental
 
-filler_placement $::env(FILL_CELLS)
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 set refill {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
