@@ -74,22 +74,24 @@ block's constraints carry an uncertainty of 28 ps for setup and 8 ps for hold.
 The block has no asynchronous clock.
 
 The routed block's trees, from the clock ports to the register clock pins
-(own ``clock-tree`` check, run 010, with the functional constraints and the
+(own ``clock-tree`` check, run 011, with the functional constraints and the
 input driver on the clock ports):
 
 =========  =========  ==================  ==================
 Clock      Corner     Mean insertion      Register spread
 =========  =========  ==================  ==================
-``clk``    SS         449.6 ps            418.0 to 502.5 ps
-``aclk``   SS         436.7 ps            431.1 to 446.3 ps
-``clk``    FF         255.7 ps            235.0 to 298.5 ps
-``aclk``   FF         251.8 ps            247.8 to 258.8 ps
+``clk``    SS         458.7 ps            423.0 to 560.2 ps
+``aclk``   SS         456.4 ps            450.3 to 461.3 ps
+``clk``    FF         261.2 ps            245.0 to 349.4 ps
+``aclk``   FF         264.2 ps            259.8 to 268.0 ps
 =========  =========  ==================  ==================
 
-The ``aclk`` mean lies 13.0 ps before the ``clk`` mean at SS, so the parent
-must deliver the two clock edges to the block's pins aligned. The SRAM clock
-pins are clocked 45 to 88 ps ahead of the ``clk`` registers' mean at SS on
-purpose, to give their address and data hold.
+The ``aclk`` mean lies 2.3 ps before the ``clk`` mean at SS, so the parent
+must deliver the two clock edges to the block's pins aligned. The late end of
+``clk`` is the accumulator's gated tree (116 registers after 500 ps at SS),
+and every path into and out of it is timed with that latency inside the
+block. The SRAM clock pins are clocked 33 to 98 ps ahead of the ``clk``
+registers' mean at SS on purpose, to give their address and data hold.
 
 Resets
 ------
@@ -266,10 +268,10 @@ limit is a static IR drop of 3% per rail from those pins to its cells, taking
 each 256x64 SRAM at 3 mW and each 256x128 at 5 mW. The drop of
 the parent's grid down to the M9 pins comes on top of that, because drops add,
 so the chip's IR budget must be shared out and the parent level must keep its
-own share. On the sustained workload the routed block draws 60.6 mW at TT (39.9 mW of
-it in the SRAMs, an estimate), and its own static drop from the M9 pins is
-0.58% (4.1 mV), which leaves most of the 3% for the parent's grid (sign-off
-``power`` and ``ir``, run 010).
+own share. On the sustained workload the routed block draws 58.7 mW at TT (39.9 mW of
+it in the SRAMs, an estimate, and 6.3 mW in the clock network), and its own
+static drop from the M9 pins is 0.58% (4.1 mV), which leaves most of the 3%
+for the parent's grid (sign-off ``power`` and ``ir``, run 011).
 
 The block stays powered in always-on display, so its leakage counts in
 standby. After closure, cells with setup margin were swapped to a higher Vt
@@ -278,15 +280,15 @@ rerouting).
 
 Standard cells with a logic function by Vt, and leakage at TT (own
 ``vt-census`` check on the same routed database before and after the
-recovery, run 010):
+recovery, run 011):
 
 ========  ================  ================  =================  =================
 Vt        Cells before      Cells after       Leakage before     Leakage after
 ========  ================  ================  =================  =================
-SLVT      13,549 (16.5%)    1,454 (1.8%)      137.00 uW          14.80 uW
-LVT       19,187 (23.3%)    5,532 (6.7%)      43.88 uW           9.75 uW
-RVT       49,474 (60.2%)    75,224 (91.5%)    3.68 uW            8.44 uW
-Logic                                         184.56 uW          33.00 uW
+SLVT      13,431 (16.6%)    1,281 (1.6%)      135.82 uW          13.33 uW
+LVT       18,558 (22.9%)    4,953 (6.1%)      42.33 uW           7.67 uW
+RVT       49,146 (60.6%)    74,901 (92.3%)    3.69 uW            8.51 uW
+Logic                                         181.83 uW          29.51 uW
 SRAMs                                         773.40 uW          773.40 uW
 ========  ================  ================  =================  =================
 
@@ -336,19 +338,20 @@ off the model's cell, or they count twice. At SS this is
 top, against the flat timing of the same database and SPEF at the same
 corner, and fails wherever a model is optimistic or more than 2 ps
 pessimistic, in setup or in hold. The table gives the pessimism in ps (flat
-slack less model slack) over all ports of each group. It was measured on the
-database after global routing (``5_1_grt.odb``), with parasitics estimated
-from the global routes, and the database after clock-tree synthesis gave
-the same figures. The detailed-routed database has not been checked with
-these models yet.
+slack less model slack) over every port, measured by ``make check-views`` on
+the final database of run 011 with its SPEF.
 
-=========  ===========  ==========  ============  ============
-Corner     Input setup  Input hold  Output setup  Output hold
-=========  ===========  ==========  ============  ============
-SS         0.5 to 0.6   0.5         0.5           0.5 to 0.6
-TT         0.5          0.5         0.5           0.5
-FF         0.5          0.5         0.5           0.5
-=========  ===========  ==========  ============  ============
+=========  ==========  ==========
+Corner     Setup       Hold
+=========  ==========  ==========
+SS         0.5 to 0.6  0.5 to 0.6
+TT         0.5         0.5
+FF         0.5         0.5
+=========  ==========  ==========
+
+The models are exact only at the 5 fF output load and the input slew of
+the ``BUFx2_ASAP7_75t_R`` driver that the constraints give. Away from those,
+the tables keep the model writer's slope, without derate.
 
 The SRAMs are ``fakeram_256x64`` and ``fakeram_256x128`` macros, whose models
 come in one typical view only. Every figure that rests on them is an estimate:

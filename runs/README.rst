@@ -19,4 +19,5 @@ Run   Purpose                         Stage           WNS     TNS       Hold    
 008   Repair on the routed database   repair          +17.9   0         +5.1    --        --     --
 009   Fixes at cause, 2:1 die         sign-off        +24.6   0         -6.5    0         0      11,425 um2
 010   Repair, recovery, release       sign-off        +15.2   0         +5.2    --        0      11,427 um2
+011   Release 1.1, clean rebuild      sign-off        +15.0   0         +2.4    0         0      11,289 um2
 ====  ==============================  ==============  ======  ========  ======  ========  =====  ============

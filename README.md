@@ -8,7 +8,7 @@ panel under its current budget, and applies both to the next frame with a fixed
 16-cycle pixel latency. The block has two solver lanes, six SRAMs and about
 70,000 logic cells, and it is laid out flat.
 
-![Placement by unit, run 010](doc/layout.png)
+![Placement by unit, run 011](doc/layout.png)
 
 The specification (`doc/specification.rst`) gives every number and rule of the
 function, the floorplan and the power grid. The ports and registers are in
@@ -16,28 +16,38 @@ function, the floorplan and the power grid. The ports and registers are in
 notes for chip integration in `doc/integration.rst`. `runs/` records every run
 that decided something.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3f82274.
+Release 1.1 is commit RELEASE_COMMIT. Release 1.0 (commit 3f82274) stays
+buildable at its commit.
 
-**Signed off.** The whole sign-off run on run 010's final database ends in
-SIGNOFF PASS (28 checks), and so does the run with the release bars
-(`--release`, 29 checks). Setup, hold and the electrical limits are met at
-SS, TT and FF in both modes after leakage recovery, which took the logic's
-leakage at TT from 184.6 to 33.0 uW. Every own check passes but one: the
-`clk` tree's registers spread 84.5 ps at SS against the project's 60 ps,
-which stays open in `signoff/pending` with its cause, so `make signoff`
-exits non-zero on that check although sign-off itself passes.
+**Signed off, with the clock-tree limit open.** The whole sign-off run on run
+011's final database ends in SIGNOFF PASS (29 checks), and so does the run
+with the release bars (`--release`). Setup, hold and the electrical limits
+are met at SS, TT and FF in both modes after leakage recovery. Every own
+check passes but `clock-tree`, which stays open in `signoff/pending`.
+
+Release 1.1 was rebuilt from a clean checkout with an empty `build/` link, stage
+by stage (run 011). Its Liberty models now carry the block's OCV and `make
+check-views` fails on a model that is optimistic, or more than 2 ps
+pessimistic, at any port and corner. The tree stage places the clock cells
+beside their loads and builds the tree without dummy loads, which cut the
+tree's clock power at TT from 12.8 to 9.7 mW on the same placement. But the
+`clk` registers spread 142.1 ps at SS and 107.8 ps at FF after routing (60 ps
+is the project's limit, release 1.0 had 84.5 and 63.6), so the own
+`clock-tree` check fails and `make signoff` exits non-zero. The detailed
+route took 1 h 52 min at 8 threads (run 009: 2 h 11 min), and the repair's
+routing still needed three attempts for pins without access point.
 
 RTL freeze: commit 1a3d908. From then on CI also runs coverage, and every RTL
 change needs a reason from a report, a review or a failing test in its commit
 message. No RTL change has been made since.
 
-Figures come from run 010: the back end from run 009's routed database
-(the repair on the routed database, leakage recovery, final database, GDS and
-views with the scripts of commit 6f9ba15), the whole sign-off run on it
-(`signoff run signoff/pilchard_dpl.toml`) and the own checks on the same
-database. `runs/010_repair_recovery_release.rst` has the details.
+Figures come from run 011 (synthesis to routing with the scripts of commit
+af624eb, the repair and what follows with those of commit fae096f, views with
+those of commit b28b98f), the whole sign-off run on its final database and
+the own checks on the same database. `runs/011_release_1_1.rst` has the
+details.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
@@ -47,20 +57,20 @@ database. `runs/010_repair_recovery_release.rst` has the details.
 | Bench, coverage (90% lines and branches), mutants | PASS; 99.0% of lines, 97.9% of branches; 50 mutants caught, none survived | sign-off |
 | Gate-level simulation, synthesized and final netlists | PASS, 24 of 24 runs | sign-off `gatesim` |
 | Equivalence with the synthesized netlist and the RTL | PASS (75 outputs, 10,068 registers), PASS (10,229 of 10,231 registers proved, 2 on 20,000 random cycles) | sign-off `equiv`, `rtl` |
-| `clk` 946.9 ps at SS, setup, with 5% OCV | met, +15.2 ps at SS after leakage recovery (+24.7 before) | sign-off `slack`, `mode_slack` |
-| Hold at SS and FF | met, +5.2 ps at FF and +20.1 ps at SS, in both modes | sign-off `slack`, `mode_slack` |
+| `clk` 946.9 ps at SS, setup, with 5% OCV | met, +15.0 ps at SS after leakage recovery (+29.2 before) | sign-off `slack`, `mode_slack` |
+| Hold at SS and FF | met, +2.4 ps at FF and +17.6 ps at SS, in both modes | sign-off `slack`, `mode_slack` |
 | Slew, capacitance, fanout | met at SS, TT and FF | sign-off `electrical` |
 | Routing, DRC, LVS | no router marker; DRC PASS; LVS PASS | sign-off `routing`, `drc`, `lvs` |
 | Outline 2:1 at 53% starting utilization, at most 32,500 um2 | die 254.88 x 127.44 um (32,482 um2), core 246.24 x 123.12 um, 53.0% at the floorplan | `check-floorplan`, sign-off `goals` |
 | Keep-out 24 x 24 um, no cells, no M1 to M7 | PASS, nothing in it | `check-keepout` |
-| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 528,359 um | sign-off `routing` |
-| Power on the workload | 60.6 mW at TT, of which 39.9 mW SRAMs (estimate) and 0.81 mW leakage | sign-off `power` |
-| Static IR drop within 3% per rail | 0.58% (4.1 mV), fed over the M9 pins of each rail | sign-off `ir` |
-| SLVT at most 32%, RVT at least 35%, after leakage recovery | 1.8% SLVT, 91.5% RVT (16.5% and 60.2% before) | `vt-census` |
-| Leakage at TT | logic 33.0 uW (184.6 uW before recovery); SRAMs 773.4 uW (estimate from typical-only models) | `vt-census` |
-| Clock trees | `clk` registers spread 84.5 ps at SS and 63.6 ps at FF (limit 60, open); `aclk` 15.2 ps, its mean 13.0 ps before `clk`'s (limit 30); SRAM clock pins 45.0 to 87.6 ps ahead of the registers at SS (at most 130) | `clock-tree` |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes; abstract and netlist read back clean | `make views`, `check-views` |
-| Size | 70,258 logic cells (LANES = 2), 75,382 cells in the synthesized netlist, 82,210 placed after tree and repair | sign-off `size` |
+| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 571,794 um | sign-off `routing` |
+| Power on the workload | 58.7 mW at TT, of which 39.9 mW SRAMs (estimate), 6.3 mW clock network and 0.81 mW leakage | sign-off `power` |
+| Static IR drop within 3% per rail | 0.58% (4.1 mV) on VDD, 0.48% on VSS, fed over the M9 pins of each rail | sign-off `ir` |
+| SLVT at most 32%, RVT at least 35%, after leakage recovery | 1.6% SLVT, 92.3% RVT (16.6% and 60.6% before) | `vt-census` |
+| Leakage at TT | logic 29.5 uW (181.8 uW before recovery); SRAMs 773.4 uW (estimate from typical-only models) | `vt-census` |
+| Clock trees | `clk` registers spread 137.3 ps at SS and 104.4 ps at FF (limit 60, open; 84.5 and 63.6 in release 1.0); `aclk` 11.0 ps, its mean 2.3 ps before `clk`'s at SS (limit 30); SRAM clock pins 33.0 to 97.6 ps ahead of the registers at SS (at most 130) | `clock-tree` |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes; abstract and netlist read back clean; every port of each Liberty model 0 to 2 ps pessimistic against flat timing (0.5 ps measured), never optimistic | `make views`, `check-views` |
+| Size | 70,258 logic cells (LANES = 2), 75,382 cells in the synthesized netlist, 81,135 placed after tree and repair | sign-off `size` |
 | Full scan, 8 chains, clock gating | 8 chains (388 `aclk` flops in chain 0, 1,382 or 1,383 in chains 1 to 7) flushed in simulation of the final netlist; 248 clock gates | `scan-shift`, run 004 |
 
 ## Tools
@@ -87,7 +97,7 @@ under `/var/cache`); it is not committed.
 | `make finish` | Scan chains, clock trees, global and detailed routing, the repair on the routed database, leakage recovery, final database and parasitics |
 | `make recover` | Leakage recovery by Vt swaps on the repaired, routed database, with the Vt census, TT leakage and both modes' slack at SS and FF before and after (`reports/5_4_*`) |
 | `make gds`, `make views` | GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
-| `make check-views` | Reads each view with the tool that uses it and tables the Liberty models' port timing against flat timing |
+| `make check-views` | Reads each view with the tool that uses it, and times every port through each Liberty model against flat timing of the same database at SS, TT and FF |
 | `make own-checks` | The project's own checks (below) on the routed database |
 | `make signoff` | Everything from a clean checkout to GDS and views, the own checks and the whole sign-off run |
 
@@ -104,7 +114,8 @@ tool that stops counts as a miss. Each was seen to fail on a bad input made
 for it (a planted cell and wires in the keep-out, a netlist with one scan flop
 bypassed, RTL copies with a reset removed, a database with most cells moved to
 SLVT, a rotated SRAM, buffers with no supply, an abstract whose M3
-obstruction covers the keep-out, a pin list with a port missing).
+obstruction covers the keep-out, a pin list with a port missing, Liberty
+models written without the OCV correction).
 
 | Script | Make target | What it checks |
 |---|---|---|
@@ -116,6 +127,7 @@ obstruction covers the keep-out, a pin list with a port missing).
 | `scripts/clock_tree.tcl` | `clock-tree` | With the functional constraints, at SS and FF: skew of the `clk` and `aclk` trees over their register clock pins, the gap between the two trees' mean arrivals, and every SRAM clock pin ahead of its registers' mean by at most 130 ps |
 | `scripts/scan_shift.tcl`, `tests/scan_shift_tb.sv` | `scan-shift` | The routed netlist shifts a random pattern through all eight chains with `scan_en` high, and each `scan_out` shows it after exactly the chain length |
 | `scripts/check_views.tcl` | `check-views` | The abstract in OpenROAD: every signal pin on an edge, supply pins on M9 alone, obstructions on M1 to M7 and none in the keep-out corner; the routed netlist linked, with six SRAMs and the abstract's pins as its ports |
+| `scripts/view_ports.tcl` | `check-views` | Each Liberty model on a one-instance top in OpenSTA against flat timing in OpenROAD, per port, for setup and hold at SS, TT and FF: never optimistic and at most 2 ps pessimistic |
 | `tests/model_tb.sv` | `model-test` | The reference model's self-test, including the DR-1 round trip of every code |
 
 The reset simulation releases both resets together; the testbench covers each
@@ -137,24 +149,38 @@ Closed:
   netlists.
 - A 2:1 die of 254.88 x 127.44 um (32,482 um2) around the 53% core.
 - Constraints for `func` and `shift`, with `scan_en` timed in `shift`.
-- Scan chains, clock trees, global and detailed routing, and the repair on
-  the routed database, which now routes with the whole router and reruns it
-  for a pin without access point (DRT-1231). Setup, hold and the electrical
-  limits are met at every corner in both modes.
-- Leakage recovery on the routed database: 37,845 Vt swaps, logic leakage at
-  TT from 184.6 to 33.0 uW, with 15 ps of setup and 5 ps of hold kept.
-- Hand-off views from the final database, each read back by its tool.
-- The own checks but the `clk` skew below.
+- Scan chains, clock trees, global and detailed routing, the repair on the
+  routed database and leakage recovery (37,905 Vt swaps, logic leakage at TT
+  from 181.8 to 29.5 uW). Setup, hold and the electrical limits are met at
+  every corner in both modes.
+- Clock cells placed beside their loads, no leaf farther than 20 um from a
+  register, and no dummy loads in the tree (clock power of the tree at TT
+  9.7 mW against 12.8 mW with release 1.0's tree stage on the same
+  placement).
+- Hand-off views from the final database, each read back by its tool. The
+  Liberty models carry the block's OCV and are checked per port against flat
+  timing, 0 to 2 ps pessimistic.
+- A rebuild from a clean checkout, stage by stage with unchanged input
+  checksums (run 011). The detailed route took 1 h 52 min at 8 threads.
 
 Open (see `signoff/pending`):
 
-- The `clk` tree's registers spread 84.5 ps at SS and 63.6 ps at FF (the
-  project's limit is 60 ps). The latest hang behind tree buffers that
-  legalization pushed out of the SRAM cluster, 40 um from their loads.
-  Moving them on the routed database broke hold by up to 59.6 ps (run 010),
-  so the fix belongs in the tree stage and needs a new route.
-- The Liberty models are up to 24 ps optimistic on the input pins and 16 ps
-  on output hold against flat timing (`doc/integration.rst`).
+- The `clk` tree's registers spread 137.3 ps at SS and 104.4 ps at FF after
+  routing (the project's limit is 60 ps, release 1.0 had 84.5 and 63.6). 98%
+  of the registers lie within 80 ps at SS. The tail is the accumulator's
+  gated tree, whose upper wires cross the pin channel, and the balance rests
+  on a placement estimate of the clock wires that reads the routed upper nets
+  several times too fast. The fix needs balancing on routed clock parasitics
+  and a new route (run 011).
+- The repair stage's routing still stops on scan-enable pins without access
+  point (DRT-1231) on nets that the repair never touched, and needed three
+  attempts in run 011. Neither the fill nor the neighbouring cells change
+  around those pins, so the cause lies in the router's pin access on a routed
+  database and was not found. The retry stays.
+- Placement padding did not cut the router's first iterations (24,293
+  markers after iteration 0 against 20,070 in run 009). The markers per
+  iteration could not be mapped, because the router wrote no report before
+  its last iteration.
 - The line-start and frame-start rule of the stream must be confirmed with the
   display pipe (`doc/integration.rst`).
 - Every SRAM figure (timing through them, their power, leakage and the IR
