@@ -18,7 +18,7 @@ that decided something.
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT. Release 1.0 (commit 3f82274) stays
+Release 1.1 is commit 37c2444. Release 1.0 (commit 3f82274) stays
 buildable at its commit.
 
 **Signed off, with the clock-tree limit open.** The whole sign-off run on run
@@ -33,7 +33,7 @@ check-views` fails on a model that is optimistic, or more than 2 ps
 pessimistic, at any port and corner. The tree stage places the clock cells
 beside their loads and builds the tree without dummy loads, which cut the
 tree's clock power at TT from 12.8 to 9.7 mW on the same placement. But the
-`clk` registers spread 142.1 ps at SS and 107.8 ps at FF after routing (60 ps
+`clk` registers spread 137.3 ps at SS and 104.4 ps at FF on the final database (60 ps
 is the project's limit, release 1.0 had 84.5 and 63.6), so the own
 `clock-tree` check fails and `make signoff` exits non-zero. The detailed
 route took 1 h 52 min at 8 threads (run 009: 2 h 11 min), and the repair's
@@ -44,8 +44,8 @@ change needs a reason from a report, a review or a failing test in its commit
 message. No RTL change has been made since.
 
 Figures come from run 011 (synthesis to routing with the scripts of commit
-af624eb, the repair and what follows with those of commit fae096f, views with
-those of commit b28b98f), the whole sign-off run on its final database and
+af624eb, the repair, recovery and views with those of commit fae096f), the
+whole sign-off run on its final database and
 the own checks on the same database. `runs/011_release_1_1.rst` has the
 details.
 
