@@ -6,18 +6,19 @@ VIEWS := $(BUILD)/views
 .PHONY: cts grt route eco recover finish gds views check-views
 
 # Stage inputs by content
-$(BUILD)/sums/cts: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_cells.tcl flow/scan_stitch.tcl \
-		flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
+$(BUILD)/sums/cts: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_cells.tcl flow/clock_balance.tcl \
+		flow/scan_stitch.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
-$(BUILD)/sums/grt: $(BUILD)/4_cts.odb flow/global_route.tcl flow/clock_cells.tcl flow/load.tcl \
-		$(CONSTRAINTS) $(SETTINGS) FORCE
+$(BUILD)/sums/grt: $(BUILD)/4_cts.odb flow/balance.tcl flow/global_route.tcl flow/clock_cells.tcl \
+		flow/clock_balance.tcl flow/clock_routes.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
 $(BUILD)/sums/route: $(BUILD)/5_1_grt.odb flow/route.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
-$(BUILD)/sums/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/load.tcl \
+$(BUILD)/sums/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl \
+		flow/clock_routes.tcl flow/load.tcl \
 		$(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
@@ -41,10 +42,12 @@ cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/sums/cts
 	$(ORFS) run RUN_SCRIPT=flow/cts.tcl RUN_LOG_NAME_STEM=4_cts
 
-# Global routing and repair
+# Clock balance on global routes, then global routing and repair in a
+# session of their own
 grt: $(BUILD)/5_1_grt.odb
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/sums/grt
+	$(ORFS) run RUN_SCRIPT=flow/balance.tcl RUN_LOG_NAME_STEM=5_1_balance
 	$(ORFS) run RUN_SCRIPT=flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Fill and detailed routing

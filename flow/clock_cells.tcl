@@ -439,3 +439,188 @@ proc late_registers {count report} {
   }
   close $sink
 }
+
+# Wide clock gates split by region
+# Run 011's accumulator gate clocked 628 registers in strips on both sides of
+# the SRAM columns. Its tree's upper nets crossed the pin channel and the
+# columns, 100 to 200 um of routed wire each, and after routing the gate's
+# registers came up to 138 ps apart, where the placement estimate had 23 ps.
+# A gate of at least split_minimum_registers registers that cover more than
+# the limit (half the perimeter of their box) is copied, each copy with the same clock, enable and test
+# enable, and the registers are shared among the copies by k-means on their
+# places, with the fewest copies that bring each group within the limit.
+# Each copy then gets a small tree of its own, and the gate's function is
+# that of the original for every register.
+proc kmeans_groups {points k} {
+  # Seeds: the point farthest from the mean, then each next the point
+  # farthest from the seeds so far.
+  set n [llength $points]
+  set mx 0.0
+  set my 0.0
+  foreach p $points {
+    set mx [expr {$mx + [lindex $p 0]}]
+    set my [expr {$my + [lindex $p 1]}]
+  }
+  set mx [expr {$mx / $n}]
+  set my [expr {$my / $n}]
+  set seeds {}
+  set best -1
+  foreach p $points {
+    set d [expr {abs([lindex $p 0] - $mx) + abs([lindex $p 1] - $my)}]
+    if {$d > $best} {
+      set best $d
+      set seed $p
+    }
+  }
+  lappend seeds $seed
+  while {[llength $seeds] < $k} {
+    set best -1
+    foreach p $points {
+      set nearest 1e18
+      foreach s $seeds {
+        set nearest [expr {min($nearest, abs([lindex $p 0] - [lindex $s 0]) + abs([lindex $p 1] - [lindex $s 1]))}]
+      }
+      if {$nearest > $best} {
+        set best $nearest
+        set seed $p
+      }
+    }
+    lappend seeds $seed
+  }
+  set centres [lmap s $seeds {lrange $s 0 1}]
+  for {set round 0} {$round < 20} {incr round} {
+    set labels {}
+    foreach p $points {
+      set nearest 1e18
+      set label 0
+      set index 0
+      foreach c $centres {
+        set d [expr {abs([lindex $p 0] - [lindex $c 0]) + abs([lindex $p 1] - [lindex $c 1])}]
+        if {$d < $nearest} {
+          set nearest $d
+          set label $index
+        }
+        incr index
+      }
+      lappend labels $label
+    }
+    set moved 0
+    for {set c 0} {$c < $k} {incr c} {
+      set xs {}
+      set ys {}
+      foreach p $points l $labels {
+        if {$l == $c} {
+          lappend xs [lindex $p 0]
+          lappend ys [lindex $p 1]
+        }
+      }
+      if {[llength $xs]} {
+        set centre [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+          [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+        if {$centre ne [lindex $centres $c]} {
+          set moved 1
+        }
+        lset centres $c $centre
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return $labels
+}
+
+proc group_extent {points labels k} {
+  set widest 0.0
+  for {set c 0} {$c < $k} {incr c} {
+    set xs {}
+    set ys {}
+    foreach p $points l $labels {
+      if {$l == $c} {
+        lappend xs [lindex $p 0]
+        lappend ys [lindex $p 1]
+      }
+    }
+    if {[llength $xs]} {
+      set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set widest [expr {max($widest, $extent)}]
+    }
+  }
+  return $widest
+}
+
+set ::split_minimum_registers 64
+proc split_wide_gates {limit_um report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+  set copies 0
+  foreach inst [clock_cells] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set points {}
+    foreach iterm [$gclk getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+        set loads {}
+        break
+      }
+      lassign [cell_centre $load] x y
+      lappend loads $iterm
+      lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    if {[llength $loads] < $::split_minimum_registers} {
+      continue
+    }
+    set k 1
+    set labels [lrepeat [llength $points] 0]
+    set extent [group_extent $points $labels 1]
+    set before $extent
+    while {$extent > $limit_um && $k < 8} {
+      incr k
+      set labels [kmeans_groups $points $k]
+      set extent [group_extent $points $labels $k]
+    }
+    if {$k == 1} {
+      continue
+    }
+    set nets [list $gclk]
+    for {set c 1} {$c < $k} {incr c} {
+      set copy [odb::dbInst_create $block $master [$inst getName]_region_$c]
+      set net [odb::dbNet_create $block [$gclk getName]_region_$c]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      $copy setLocation {*}[$inst getLocation]
+      $copy setPlacementStatus PLACED
+      lappend nets $net
+      incr copies
+    }
+    foreach iterm $loads label $labels {
+      if {$label != 0} {
+        $iterm disconnect
+        $iterm connect [lindex $nets $label]
+      }
+    }
+    lappend lines [format "split %-56s %4d registers, %6.1f um wide, %d gates, each within %6.1f um" \
+      [$inst getName] [llength $loads] $before $k $extent]
+  }
+  if {$report ne ""} {
+    set sink [open $report a]
+    puts $sink [join $lines \n]
+    close $sink
+  }
+  return $copies
+}

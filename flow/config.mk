@@ -45,8 +45,9 @@ export LANE_REGION_UTILIZATION = 0.5
 
 # Placement
 export PLACE_DENSITY = 0.65
-# One free site each side of every cell. Run 009's router left about 4,000
-# M2 and M3 spacing and end-of-line markers after three iterations among
-# abutted cells by the SRAM pin edges, where global routing had room.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# No free sites beside the cells. Run 011 kept one site each side of every
+# cell; its router's first iteration left 24,293 markers against run 009's
+# 20,070 without padding, global routing's M2 and M3 demand rose by 14%, and
+# placement setup on ideal clocks fell from +65.9 to -52.7 ps.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

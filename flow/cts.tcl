@@ -21,6 +21,7 @@ repair_design -slew_margin 20 -cap_margin 20
 source flow/clock_cells.tcl
 set clock_report $::env(REPORTS_DIR)/4_cts_clock_cells.txt
 file delete -force $clock_report
+utl::info FLW 524 "[split_wide_gates 120 $clock_report] clock gates added by region"
 place_clock_cells $clock_report
 
 # SRAM clock pins off the tree
@@ -71,207 +72,13 @@ clock_cell_distances tree $clock_report
 # slow corner lies more than the tolerance before the target gets buffers
 # ahead of that gate's or buffer's clock input. The target is a high
 # quantile of the registers' arrivals, because a group can only be delayed.
+source flow/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set ::balance_estimate {estimate_parasitics -placement}
 set balance_tolerance 6.0
 set balance_quantile 0.95
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]
-
-proc clock_input {inst} {
-  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-}
-
-# Groups keyed by the name of the clock gate above each register, or of the
-# buffer or gate that drives its clock net.
-proc register_groups {level} {
-  set groups [dict create]
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set master [[$iterm getInst] getMaster]
-    if {[string match ICG* [$master getName]] || [$master isBlock]} {
-      continue
-    }
-    set net [$iterm getNet]
-    set key ""
-    while {$net ne "NULL"} {
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
-        break
-      }
-      if {$level ne "gate" || [string match ICG* [[$driver getMaster] getName]]} {
-        set key [$driver getName]
-        break
-      }
-      set net [[clock_input $driver] getNet]
-    }
-    if {$key ne ""} {
-      dict lappend groups $key $pin
-    }
-  }
-
-  # A buffer that drives other clock buffers as well as registers is no leaf,
-  # since a delay at its input would move every register below it.
-  if {$level ne "gate"} {
-    set block [ord::get_db_block]
-    foreach key [dict keys $groups] {
-      set inst [$block findInst $key]
-      set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
-      set mixed 0
-      foreach load [[$output getNet] getITerms] {
-        if {[$load isInputSignal] && [regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
-          set mixed 1
-        }
-      }
-      if {$mixed == ($level eq "leaf")} {
-        dict unset groups $key
-      }
-    }
-  }
-  return $groups
-}
-
-# Registers on a buffer that also drives other clock buffers get a leaf
-# buffer of their own, so that they can be delayed apart.
-proc split_mixed_leaves {master} {
-  set block [ord::get_db_block]
-  set count 0
-  dict for {key pins} [register_groups mixed] {
-    set driver [$block findInst $key]
-    set leaf [odb::dbInst_create $block $master ${key}_leaf]
-    set net [odb::dbNet_create $block ${key}_leaf_net]
-    $net setSigType CLOCK
-    set tree_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $net
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    [$leaf findITerm A] connect $tree_net
-    [$leaf findITerm Y] connect $net
-    $leaf setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $leaf setPlacementStatus PLACED
-    incr count
-  }
-  return $count
-}
-
-proc group_means {groups} {
-  set means [dict create]
-  dict for {name pins} $groups {
-    set sum 0.0
-    foreach pin $pins {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    dict set means $name [expr {$sum / [llength $pins]}]
-  }
-  return $means
-}
-
-proc delay_clock_input {inst count master} {
-  set block [ord::get_db_block]
-  set input [clock_input $inst]
-  set net [$input getNet]
-  lassign [$inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set name [$inst getName]_skew_[incr ::skew_buffers]
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $output
-  }
-  $input disconnect
-  $input connect $net
-}
-
-# The first round adds one buffer to each early group to measure its delay
-# there, and the later rounds what the measured delay says is still missing.
-proc balance_groups {groups target tolerance master} {
-  set block [ord::get_db_block]
-  set step [dict create]
-  set means [group_means $groups]
-  for {set round 0} {$round < 3} {incr round} {
-    set added 0
-    set added_to [dict create]
-    dict for {name mean} $means {
-      set gap [expr {$target - $mean}]
-      if {$gap <= $tolerance} {
-        continue
-      }
-      set count 1
-      if {[dict exists $step $name]} {
-        set count [expr {int(round($gap / max(4.0, [dict get $step $name])))}]
-      }
-      if {$count > 0} {
-        delay_clock_input [$block findInst $name] $count $master
-        dict set added_to $name $count
-        incr added $count
-      }
-    }
-    if {$added == 0} {
-      break
-    }
-    estimate_parasitics -placement
-    set previous $means
-    set means [group_means $groups]
-    dict for {name count} $added_to {
-      dict set step $name [expr {([dict get $means $name] - [dict get $previous $name]) / $count}]
-    }
-    utl::info FLW 508 "round $round: $added skew buffers on [dict size $added_to] of [dict size $groups] groups"
-  }
-}
-
-# A leaf group far behind the target is hung one level up, on the input net
-# of the buffer that drives it, and balanced again with the others.
-proc hoist_late_leaves {groups target limit} {
-  set block [ord::get_db_block]
-  set count 0
-  dict for {name mean} [group_means $groups] {
-    if {$mean <= $target + $limit} {
-      continue
-    }
-    set input [clock_input [$block findInst $name]]
-    set parent ""
-    foreach candidate [[$input getNet] getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set parent [$candidate getInst]
-      }
-    }
-    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
-      continue
-    }
-    set upper [[clock_input $parent] getNet]
-    $input disconnect
-    $input connect $upper
-    incr count
-  }
-  return $count
-}
-
-proc register_spread {} {
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {![string match ICG* [$master getName]] && ![$master isBlock]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  return [lsort -real $arrivals]
-}
 
 set ::skew_buffers 0
 set arrivals [register_spread]

@@ -51,6 +51,32 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# Leaf groups of clk off the target after routing
+# The tree was balanced on global-route parasitics, which read group means
+# up to 10 ps apart from extraction (run 011). One pass on the extracted
+# parasitics gives a leaf group more than 10 ps early a BUFx2 for every
+# 20 ps, and takes skew buffers off a leaf group more than 15 ps late. The
+# repair below then times the changed tree.
+source flow/clock_balance.tcl
+source flow/clock_routes.tcl
+set_propagated_clock [all_clocks]
+set ::skew_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {_skew_([0-9]+)$} [$inst getName] -> number]} {
+    set ::skew_buffers [expr {max($::skew_buffers, $number)}]
+  }
+}
+set skew_before $::skew_buffers
+set arrivals [register_spread]
+set clock_target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+set vt [lindex [split [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0] _] end]
+set groups [register_groups leaf]
+set removed [trim_late_groups $groups $clock_target 15.0 20.0]
+set added [delay_early_groups $groups $clock_target 20.0 [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]]
+utl::info FLW 730 [format "clk registers from %.1f to %.1f ps at slow, target %.1f ps, %d skew buffers taken off, %d added" \
+  [lindex $arrivals 0] [lindex $arrivals end] $clock_target $removed $added]
+
 # Run 007's sign-off read the same setup and hold as this extraction, so
 # setup is repaired to the limit itself and a met block is left alone.
 repair_design
@@ -63,10 +89,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5
 
 # Only new and resized cells move
-# Fill comes out only within 5 um and one row of them, so that every other
-# cell keeps the neighbours that its pins were routed with. Runs 009 and 010
-# took out all fill and placed it again, and the router then stopped on a
-# scan flop's pin that the repair never touched (DRT-1231).
+# Fill comes out only within 5 um and one row of them, and every other cell
+# keeps its neighbours. This does not prevent DRT-1231. Runs 009 and 010
+# took out all fill and the router stopped on scan flop pins that the repair
+# never touched. Run 011 kept every neighbour of those pins as routed and
+# still stopped twice on scan-enable pins, so the cause lies in the router's
+# pin access on a routed database, and the retries in the Makefile remain.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

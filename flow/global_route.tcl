@@ -1,7 +1,7 @@
 # Global routing, repair on its parasitics, antennas
 
 set ::clock_tree_built 1
-set stage_input $::env(RESULTS_DIR)/4_cts.odb
+set stage_input $::env(RESULTS_DIR)/5_1_balance.odb
 source flow/load.tcl
 source flow/clock_cells.tcl
 

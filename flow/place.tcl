@@ -20,10 +20,10 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 write_db $::env(RESULTS_DIR)/3_1_place_global.odb
 
 # Lane regions off
-# With padding, the legalizer crashes in its padding check on the cells of a
-# region (signal 11 in PlacementDRC::checkPadding). The regions have placed
-# the lanes by now, so they are taken off, and legalization and later repair
-# move cells only locally.
+# The regions have placed the lanes by now, so they are taken off, and
+# legalization and later repair move cells only locally. (With placement
+# padding, which run 011 had, the legalizer also crashed in its padding check
+# on the cells of a region: signal 11 in PlacementDRC::checkPadding.)
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {

@@ -1,6 +1,7 @@
 # Insertion delay, skew and balance of the clk and aclk trees (openroad)
 # Usage: DATABASE=FILE MAX_SKEW_PS=N MAX_BALANCE_PS=N SRAM_LEAD_PS="MIN MAX" [MAX_LATENCY_PS=N]
-#        [SPEF=FILE] [CORNER=slow|fast] openroad -exit -no_init scripts/clock_tree.tcl
+#        [SPEF=FILE | PARASITICS=global_routing] [CORNER=slow|fast]
+#        openroad -exit -no_init scripts/clock_tree.tcl
 
 foreach name {DATABASE MAX_SKEW_PS MAX_BALANCE_PS SRAM_LEAD_PS} {
   if {![info exists ::env($name)]} {
@@ -76,8 +77,19 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc [file join [file dirname [info script]] .. constraints pilchard_dpl.sdc]
 set_propagated_clock [all_clocks]
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) ni {placement global_routing}} {
+  puts "clock_tree: FAIL, unknown PARASITICS $::env(PARASITICS)"
+  exit 1
+}
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_routing"} {
+  source $platform_dir/setRC.tcl
+  if {![grt::have_routes]} {
+    puts "clock_tree: FAIL, $database holds no global routes"
+    exit 1
+  }
+  estimate_parasitics -global_routing
 } else {
   # Clock nets take M5's figures, as in the flow.
   source $platform_dir/setRC.tcl
@@ -138,7 +150,7 @@ proc judge {ok what} {
   }
 }
 
-puts "clock_tree: $database, $corner corner, [expr {[info exists ::env(SPEF)] ? "parasitics from $::env(SPEF)" : "parasitics estimated from placement"}]"
+puts "clock_tree: $database, $corner corner, [expr {[info exists ::env(SPEF)] ? "parasitics from $::env(SPEF)" : [info exists ::env(PARASITICS)] ? "parasitics of global routing" : "parasitics estimated from placement"}]"
 puts "Latest rising arrival at each register clock pin, in ps"
 puts [format "%-6s %7s %8s %8s %8s %8s" Clock Sinks Minimum Mean Maximum Skew]
 foreach name {clk aclk} {
