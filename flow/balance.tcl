@@ -18,7 +18,7 @@ set_global_routing_layer_adjustment M4-M7 0.10
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-global_route -congestion_iterations 50 -verbose
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # Register groups balanced again on global-route parasitics
@@ -85,6 +85,26 @@ for {set round 0} {$round < 2} {incr round} {
     utl::info FLW 531 "round $round: $removed skew buffers taken off late $level groups, $added added to early ones"
   }
 }
+
+# aclk with clk
+# The crossing's budgets count from the two trees' mean arrivals, which the
+# balance has moved apart. BUFx4 at aclk's root add about 22 ps each.
+set root_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
+set root_step 22.0
+for {set round 0} {$round < 2} {incr round} {
+  set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+  set count [expr {int(round($gap / $root_step))}]
+  if {$count <= 0} {
+    break
+  }
+  delay_clock_root aclk $root_master $count
+  global_route_estimate
+  set previous $gap
+  set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+  set root_step [expr {($previous - $gap) / $count}]
+  utl::info FLW 536 [format "round %d: aclk delayed by %d buffers, clk less aclk %.1f ps" $round $count $gap]
+}
+
 place_clock_cells ""
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -93,9 +113,10 @@ utl::info FLW 533 [format "%d skew buffers added, clk registers from %.1f to %.1
   [expr {$::skew_buffers - $skew_before}] [lindex $arrivals 0] [lindex $arrivals end]]
 late_registers 40 $::env(REPORTS_DIR)/5_1_clock_late.txt
 
-# The repair runs in a session of its own, on a new global route of this
-# database. After the balance's edits in this session, repair_design stopped
-# with EST-0104 (inconsistent parasitics state), even after a full new
-# global route.
+# The repair runs in a session of its own, on the routes saved here. After
+# the balance's edits in this session, repair_design stopped with EST-0104
+# (inconsistent parasitics state), even after a full new global route. A new
+# global route in the next session would also undo the balance: on the same
+# database it put clk's registers 69 ps apart where these routes had 26 ps.
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/5_1_balance.odb

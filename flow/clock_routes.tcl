@@ -47,3 +47,30 @@ proc delay_early_groups {groups target step master} {
   }
   return $added
 }
+
+# aclk kept with clk
+# The balance delays most clk groups, so clk's mean arrival moves. The
+# earlier tree gets buffers between its port and its root, one for every
+# step of the gap between the means.
+proc delay_clock_root {clock master count} {
+  set block [ord::get_db_block]
+  set index 0
+  for {set added 0} {$added < $count} {incr added} {
+    while {[$block findInst ${clock}_delay_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set port_net [[$block findBTerm $clock] getNet]
+    set loads [$port_net getITerms]
+    set buffer [odb::dbInst_create $block $master ${clock}_delay_buffer_$index]
+    set net [odb::dbNet_create $block ${clock}_delay_$index]
+    $net setSigType CLOCK
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+}

@@ -77,6 +77,64 @@ set added [delay_early_groups $groups $clock_target 20.0 [[ord::get_db] findMast
 utl::info FLW 730 [format "clk registers from %.1f to %.1f ps at slow, target %.1f ps, %d skew buffers taken off, %d added" \
   [lindex $arrivals 0] [lindex $arrivals end] $clock_target $removed $added]
 
+# aclk with clk
+# The mean arrivals of the two trees are brought within half a BUFx4 (about
+# 22 ps at SS) by buffers added at aclk's root or taken from it.
+proc remove_root_buffers {clock count} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+  for {set removed 0} {$removed < $count} {incr removed} {
+    set buffer ""
+    foreach iterm [$port_net getITerms] {
+      if {[string match ${clock}_delay_buffer_* [[$iterm getInst] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || [llength [$port_net getITerms]] != 1} {
+      break
+    }
+    set net [[$buffer findITerm Y] getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$buffer findITerm Y]]
+    odb::dbInst_destroy $buffer
+    foreach load $loads {
+      $load disconnect
+      $load connect $port_net
+    }
+    odb::dbNet_destroy $net
+  }
+  return $removed
+}
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+set count [expr {int(round($gap / 22.0))}]
+if {$count > 0} {
+  delay_clock_root aclk [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt] $count
+} elseif {$count < 0} {
+  set count -[remove_root_buffers aclk [expr {-$count}]]
+}
+utl::info FLW 731 [format "clk less aclk %.1f ps at slow, %+d buffers at aclk's root" $gap $count]
+
+# SRAM clock leads
+# The balance delays the registers and not the SRAM branches, so an SRAM
+# clock pin can come more than the 130 ps allowed ahead of the registers'
+# mean. A lead over 110 ps at SS is brought back towards 90 ps by BUFx4
+# ahead of the branch's pin buffer.
+set mean [mean_clock_arrival clk slow]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set lead [expr {$mean - [get_property [get_pins [$inst getName]/clk] arrival_max_rise]}]
+  set count 0
+  if {$lead > 110.0} {
+    set count [expr {int(round(($lead - 90.0) / 22.0))}]
+    set pin_buffer [$block findInst [file dirname [$inst getName]]/clock_pin_buffer]
+    delay_clock_input $pin_buffer $count $buffer_master
+  }
+  utl::info FLW 732 [format "%s clocked %.1f ps ahead of the registers' mean at slow, %d buffers added" \
+    [$inst getName] $lead $count]
+}
+
 # Run 007's sign-off read the same setup and hold as this extraction, so
 # setup is repaired to the limit itself and a met block is left alone.
 repair_design

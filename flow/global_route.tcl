@@ -18,7 +18,10 @@ set_global_routing_layer_adjustment M4-M7 0.10
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
+# The routes are those of the clock balance, read with the database.
+if {![grt::have_routes]} {
+  utl::error FLW 540 "$stage_input holds no global routes"
+}
 estimate_parasitics -global_routing
 
 # Electrical repair
