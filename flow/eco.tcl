@@ -55,8 +55,10 @@ global_route -start_incremental
 # Leaf groups of clk off the target after routing
 # The tree was balanced on global-route parasitics, which read group means
 # up to 10 ps apart from extraction (run 011). One pass on the extracted
-# parasitics gives a leaf group more than 10 ps early a BUFx2 for every
-# 20 ps, and takes skew buffers off a leaf group more than 15 ps late. The
+# parasitics gives a leaf group more than 25 ps early a BUFx2 for every
+# 20 ps, and takes skew buffers off a leaf group more than 15 ps late. On
+# run 012's routed database a 10 ps tolerance would have added 1,139
+# buffers for a tree already 56 ps wide. The
 # repair below then times the changed tree.
 source flow/clock_balance.tcl
 source flow/clock_routes.tcl
@@ -73,7 +75,13 @@ set clock_target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}
 set vt [lindex [split [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0] _] end]
 set groups [register_groups leaf]
 set removed [trim_late_groups $groups $clock_target 15.0 20.0]
-set added [delay_early_groups $groups $clock_target 20.0 [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]]
+set early [dict create]
+dict for {name mean} [group_means $groups] {
+  if {$mean < $clock_target - 25.0} {
+    dict set early $name [dict get $groups $name]
+  }
+}
+set added [delay_early_groups $early $clock_target 20.0 [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]]
 utl::info FLW 730 [format "clk registers from %.1f to %.1f ps at slow, target %.1f ps, %d skew buffers taken off, %d added" \
   [lindex $arrivals 0] [lindex $arrivals end] $clock_target $removed $added]
 

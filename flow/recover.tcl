@@ -475,6 +475,49 @@ if {[llength $moved]} {
 note [format "clock leaves: %d tried, %d kept; latest register clk %.1f -> %.1f ps at SS" \
   [llength $cells] $kept $late_before(clk) $late_after(clk)]
 
+# Hold misses left by the repair
+# The repair's routing can leave a few scan paths short of hold at FF (run
+# 012: 24 endpoints under 5 ps, worst -4.7 ps), and the rounds above leave
+# every cell of such a path alone. Each such path's cells, the launching
+# flop included and the capturing one not, step one Vt slower where their
+# setup slack at SS is at least 60 ps, at most three times.
+for {set pass 0} {$pass < 3} {incr pass} {
+  # The paths' cells are all read before any slack query, which would
+  # update the timing under the path objects.
+  set path_cells {}
+  foreach {pin slack path} [endpoint_slacks min fast 0.5] {
+    foreach point [lrange [get_property $path points] 0 end-1] {
+      if {[catch {get_cells -of_objects [get_property $point pin]} cell] || $cell eq ""} {
+        continue
+      }
+      lappend path_cells $cell
+    }
+  }
+  set cells {}
+  foreach cell [lsort -unique $path_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [[$inst getMaster] getName]
+    if {[info exists in_clock($inst)] || ![info exists up($name)] || [info exists hold_step($inst)]} {
+      continue
+    }
+    if {[worst_pin_slack $inst max] < 60.0} {
+      continue
+    }
+    set hold_step($inst) 1
+    lappend cells $inst
+  }
+  if {![llength $cells]} {
+    break
+  }
+  foreach inst $cells {
+    swap $inst $up([[$inst getMaster] getName])
+  }
+  incr swapped_total [llength $cells]
+  note [format "hold pass %d: %d cells one Vt slower; worst setup %.1f ps, worst hold %.1f ps" $pass \
+    [llength $cells] [expr {[sta::worst_slack -max]}] [expr {[sta::worst_slack -min]}]]
+  array unset hold_step
+}
+
 note [format "after: %d swaps, worst setup %.1f ps at SS, worst hold %.1f ps at FF" $swapped_total \
   [expr {[sta::worst_slack -max]}] [expr {[sta::worst_slack -min]}]]
 

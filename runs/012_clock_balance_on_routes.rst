@@ -100,3 +100,146 @@ extraction, and that the placement estimate is good for leaf nets and short
 upper nets only. The whole route of clock wire (35,994 um) lay 51% on M2 and
 M3, so one M5 figure for every clock wire was not the cause in itself. The
 cause was the length of the few upper nets that cross the SRAM columns.
+
+2. A tree that holds after routing
+----------------------------------
+
+**Gates by region.** The tree stage now copies a clock gate of at least 64
+registers whose registers cover more than 120 um (half the perimeter of their
+box), with the same clock, enable and test enable on every copy, and shares
+the registers among the copies by k-means on their places
+(``split_wide_gates`` in ``flow/clock_cells.tcl``). Each copy then gets its
+own tree beside its registers, and no gated tree crosses the SRAM columns. On
+run 012's placement three gates were split:
+
+===================================  =========  ==========  ======  ==============
+Gate                                 Registers  Box         Copies  Widest copy
+===================================  =========  ==========  ======  ==============
+``u_accumulator/u_clock_gate``       586        192.8 um    3       111.7 um
+``u_registers/u_shadow_gate``        185        130.7 um    2       80.9 um
+``u_solver/u_solve_gate``            207        126.5 um    2       66.5 um
+===================================  =========  ==========  ======  ==============
+
+Every register still sees the same gate function, and sign-off's ``equiv``
+passed on the tree database with the copies (``--only equiv``, compared with
+``scan_en`` at 0, as always).
+
+**Balance on global routes.** ``flow/balance.tcl`` runs between the tree
+stage and global routing, in a session of its own. It routes the design
+globally and times the clk register groups on those parasitics (each
+register's group is its clock gate, then its leaf buffer, as in the tree
+stage). A gate whose registers come more than 10 ps after the target (the
+95% quantile of the arrivals) is sized up one step, a late group loses skew
+buffers that the tree stage put ahead of it, and an early group gets one
+BUFx2 for each 20 ps it lies early. The 20 ps step was read off chains of
+such buffers on global routes. Measuring the step per group after one buffer,
+as the tree stage does, overshot there, because the legalizer's moves made
+single readings scatter. After each edit only the changed nets are routed
+again. aclk then gets BUFx4 at its root to follow clk's mean arrival.
+
+The repair session that follows reads the balance's routes with the database
+and does not route afresh. A new global route of the same balanced database
+put clk's registers 69 ps apart on its parasitics, against 26 ps on the
+routes that the balance had measured, and the detailed router follows the
+guides it is given. Nor could the repair run in the balance's own session:
+after the balance's edits, ``repair_design`` stopped with EST-0104
+(inconsistent parasitics state), even after a full new global route.
+
+**Repair stage.** On the routed database, ``flow/eco.tcl`` makes one more
+pass on the extracted parasitics before its timing repair. A leaf group more
+than 10 ps early gets a BUFx2 for every 20 ps, a leaf group more than 15 ps
+late loses skew buffers, aclk's root gains or loses a BUFx4 for every 22 ps
+between the two trees' means, and an SRAM clock pin more than 110 ps ahead of
+the registers' mean gets BUFx4 ahead of its pin buffer.
+
+3. Placement padding and the repair's fill
+------------------------------------------
+
+Run 011 had given every cell one free site on each side. Against run 009
+without padding, its router's iteration 0 had left more markers (24,293
+against 20,070), global routing carried 14% more demand on M2 and M3, and
+placement setup on ideal clocks fell from +65.9 to -52.7 ps. We took padding
+out for run 012. Placement setup came back to +65.9 ps, and the first global
+route used 33.4% of M2 and 34.3% of M3 (run 011: 38.2% and 38.9%) for 655,423
+um of route (708,104 um).
+
+The router did not agree. Its marker reports, which run 011 had written for
+iterations 1 to 5 as well (its record said none before the last; iteration 0
+writes none), give by region (``scripts/marker_map.py``, iteration 1):
+
+=======================  =================  =======
+Region                   Run 011 (padding)  Run 012
+=======================  =================  =======
+Pin channel              795                1,758
+Strips beside the SRAMs  420                559
+Over an SRAM             2                  4
+Rest of the core         3,194              4,176
+Total                    4,411              6,497
+=======================  =================  =======
+
+Padding was off in the pin channel, where the markers doubled, and in the
+strips. The comparison is not clean, because run 012's tree carries about
+1,700 more clock buffers than run 011's, and its iteration 0 left 29,629
+markers against 24,293. The route still ended clean (below), and placement
+and global routing were better without padding. But the router's own
+measure favours padding in the pin channel, so it should come back there and
+in the strips in the next run, and be measured at iteration 1 once more.
+
+The comment in ``flow/eco.tcl`` that gave run 009 and 010's DRT-1231 stops
+as the reason for keeping fill now says what run 011 found: keeping every
+neighbour of the failing pins unchanged did not prevent the stop, so the
+cause lies in the router's pin access on a routed database, and the retries
+stay.
+
+4. The release run
+------------------
+
+The chain ran from a fresh ``build/`` link with ``make`` at 8 threads, stage
+by stage. Several stages ran more than once while this run's scripts were
+written (each rerun noted below); each stage's last run used the committed
+scripts, and make's content checksums found the earlier stages unchanged.
+
+==========================  ========  ============================================
+Stage                       Time      Notes
+==========================  ========  ============================================
+Synthesis, floorplan        3 min
+Placement                   9 min     setup +65.9 ps on ideal clocks
+Tree stage                  8 min     3,859 hold buffers, setup +16.3, hold +7.9
+Balance on global routes    5 min     1,120 skew buffers, 6 gates sized up
+Global route and repair     7 min     499 hold buffers, setup +30.3, hold +9.9
+Detailed route              2 h 18    2 h 11 min in the router, peak 32.6 GB
+Repair on the routed base   52 min    two routing attempts
+Recovery, final, views      @RECOVER@
+==========================  ========  ============================================
+
+The balance and global-route stages ran three times (the first two runs lost
+the balance to a fresh global route, then to the overlap of new buffers with
+reused handles), and the repair stage twice, because its first leaf pass
+added 1,139 buffers to a tree already 56 ps wide. Recovery ran three times:
+the first left hold at -2.2 ps at FF, and the second, with the new hold
+pass, crashed on path objects that its own slack queries had invalidated.
+
+The router's markers per iteration (wire 528,706 um, 854,157 vias):
+
+=========  ============  ==============
+Iteration  Markers       Time
+=========  ============  ==============
+0          29,629        26 min 44 s
+1          6,497         39 min 5 s
+2          5,371         29 min 44 s
+3          404           20 min 44 s
+4          67            3 min 58 s
+5          13            3 min 35 s
+6, 7       7, 7          28 s
+8          0             6 min 25 s
+=========  ============  ==============
+
+The repair stage's one pass on the extracted parasitics added 602 BUFx2 to
+early leaf groups (more than 25 ps before the 95% quantile of 467.7 ps),
+took one BUFx4 off aclk's root (aclk came 27 ps after clk on the flow's
+measure), found no SRAM lead over 110 ps, and added 86 hold buffers. Its
+routing stopped first on DRT-1231 at
+``u_degamma/g_channel[1].g_knot[28].value[8]$_DFF_P_/D``, a pin on a net the
+repair had not touched, and the second attempt routed clean in 15 minutes.
+It left hold at -4.7 ps at FF on 24 scan paths under the 5 ps margin, and
+setup at +17.0 ps.

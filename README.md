@@ -94,7 +94,7 @@ under `/var/cache`); it is not committed.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model-test` | The reference model's self-test (`tests/model_tb.sv`) |
 | `make place` | Synthesis, floorplan with scan flops, pins, regions and grid, placement |
-| `make finish` | Scan chains, clock trees, global and detailed routing, the repair on the routed database, leakage recovery, final database and parasitics |
+| `make finish` | Scan chains, clock trees, the clock balance on global routes, global and detailed routing, the repair on the routed database, leakage recovery, final database and parasitics |
 | `make recover` | Leakage recovery by Vt swaps on the repaired, routed database, with the Vt census, TT leakage and both modes' slack at SS and FF before and after (`reports/5_4_*`) |
 | `make gds`, `make views` | GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make check-views` | Reads each view with the tool that uses it, and times every port through each Liberty model against flat timing of the same database at SS, TT and FF |
@@ -124,7 +124,7 @@ models written without the OCV correction).
 | `scripts/check_placed.tcl` | `check-placed` | On the placed design: SDC names that match nothing, unconstrained endpoints other than unstitched scan inputs, macros placed and fixed without overlap, every supply pin on its net, `check_power_grid` on VDD and VSS |
 | `scripts/check_keepout.tcl` | `check-keepout` | No instance and no M1 to M7 shape in the 24 x 24 um north-east corner of the routed die |
 | `scripts/vt_census.tcl` | `vt-census` | Cells by Vt against SLVT at most 32% and RVT at least 35%, and leakage at TT |
-| `scripts/clock_tree.tcl` | `clock-tree` | With the functional constraints, at SS and FF: skew of the `clk` and `aclk` trees over their register clock pins, the gap between the two trees' mean arrivals, and every SRAM clock pin ahead of its registers' mean by at most 130 ps |
+| `scripts/clock_tree.tcl` | `clock-tree` | With the functional constraints, at SS and FF: skew of the `clk` and `aclk` trees over their register clock pins, the gap between the two trees' mean arrivals, and every SRAM clock pin ahead of its registers' mean by at most 130 ps. The target reads the final SPEF; with `PARASITICS=global_routing` the script reads a global-route database's routes instead |
 | `scripts/scan_shift.tcl`, `tests/scan_shift_tb.sv` | `scan-shift` | The routed netlist shifts a random pattern through all eight chains with `scan_en` high, and each `scan_out` shows it after exactly the chain length |
 | `scripts/check_views.tcl` | `check-views` | The abstract in OpenROAD: every signal pin on an edge, supply pins on M9 alone, obstructions on M1 to M7 and none in the keep-out corner; the routed netlist linked, with six SRAMs and the abstract's pins as its ports |
 | `scripts/view_ports.tcl` | `check-views` | Each Liberty model on a one-instance top in OpenSTA against flat timing in OpenROAD, per port, for setup and hold at SS, TT and FF: never optimistic and at most 2 ps pessimistic |
@@ -136,6 +136,17 @@ reset alone. The Vt census counts every standard cell with a logic function
 fill and decaps. SRAM leakage comes from the typical-only fakeram models and is
 an estimate. The scan simulation gives each flop output 10 ps of delay, so that
 a zero-delay clock tree does not race.
+
+## Reports
+
+These scripts measure and draw but judge nothing.
+
+| Script | What it gives |
+|---|---|
+| `scripts/clock_stages.tcl`, `scripts/clock_stages.py` | Every clock tree stage timed at SS on the placement estimate, on global-route parasitics or on a SPEF, with the routed layers, vias and length of each net, and a comparison of two or three such runs |
+| `scripts/clock_power.tcl` | The trees' buffers, balance buffers, clock gates and the block's hold buffers, the clock nets' capacitance, and clock power at TT with the default activity or with the workload activity that sign-off writes (`ACTIVITY=`) |
+| `scripts/clock_picture.tcl`, `scripts/clock_picture.py` | A PNG of the `clk` registers coloured by their arrival at SS on a SPEF, with the clock gates, buffers and tree connections |
+| `scripts/marker_map.py` | Router markers of one or more marker reports by region of the floorplan, layer and type |
 
 ## Closed and open
 
