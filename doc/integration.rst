@@ -74,24 +74,22 @@ block's constraints carry an uncertainty of 28 ps for setup and 8 ps for hold.
 The block has no asynchronous clock.
 
 The routed block's trees, from the clock ports to the register clock pins
-(own ``clock-tree`` check, run 011, with the functional constraints and the
+(own ``clock-tree`` check, run 012, with the functional constraints and the
 input driver on the clock ports):
 
 =========  =========  ==================  ==================
 Clock      Corner     Mean insertion      Register spread
 =========  =========  ==================  ==================
-``clk``    SS         458.7 ps            423.0 to 560.2 ps
-``aclk``   SS         456.4 ps            450.3 to 461.3 ps
-``clk``    FF         261.2 ps            245.0 to 349.4 ps
-``aclk``   FF         264.2 ps            259.8 to 268.0 ps
+``clk``    SS         466.4 ps            444.4 to 491.6 ps
+``aclk``   SS         459.1 ps            455.2 to 466.5 ps
+``clk``    FF         266.3 ps            249.9 to 284.7 ps
+``aclk``   FF         264.9 ps            261.3 to 271.1 ps
 =========  =========  ==================  ==================
 
-The ``aclk`` mean lies 2.3 ps before the ``clk`` mean at SS, so the parent
-must deliver the two clock edges to the block's pins aligned. The late end of
-``clk`` is the accumulator's gated tree (116 registers after 500 ps at SS),
-and every path into and out of it is timed with that latency inside the
-block. The SRAM clock pins are clocked 33 to 98 ps ahead of the ``clk``
-registers' mean at SS on purpose, to give their address and data hold.
+The ``aclk`` mean lies 7.4 ps before the ``clk`` mean at SS, so the parent
+must deliver the two clock edges to the block's pins aligned. The SRAM clock
+pins are clocked 95 to 131 ps ahead of the ``clk`` registers' mean at SS on
+purpose, to give their address and data hold.
 
 Resets
 ------

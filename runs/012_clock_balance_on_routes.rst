@@ -209,7 +209,7 @@ Balance on global routes    5 min     1,120 skew buffers, 6 gates sized up
 Global route and repair     7 min     499 hold buffers, setup +30.3, hold +9.9
 Detailed route              2 h 18    2 h 11 min in the router, peak 32.6 GB
 Repair on the routed base   52 min    two routing attempts
-Recovery, final, views      @RECOVER@
+Recovery, final, views      45 min    recovery 18 min, then final database, GDS, views
 ==========================  ========  ============================================
 
 The balance and global-route stages ran three times (the first two runs lost
@@ -243,3 +243,106 @@ routing stopped first on DRT-1231 at
 repair had not touched, and the second attempt routed clean in 15 minutes.
 It left hold at -4.7 ps at FF on 24 scan paths under the 5 ps margin, and
 setup at +17.0 ps.
+
+The stage's own session read hold at -4.7 ps at FF with both corners
+loaded, but timed one corner a session (``reports/5_4_slack.txt``) the
+repaired database had +0.4 ps. Leakage recovery kept 37,414 swaps, of which
+4 are new: the recovery now steps the cells of paths under 0.5 ps of hold at
+FF one Vt slower where setup at SS has 60 ps to spare.
+
+==============  =====  ==============  ==============
+Database        Mode   SS setup/hold   FF setup/hold
+==============  =====  ==============  ==============
+Repaired        func   +17.0 / +10.5   +303.2 / +0.4
+Repaired        shift  +927.1 / +10.5  +934.7 / +0.4
+Recovered       func   +15.0 / +15.6   +289.5 / +0.9
+Recovered       shift  +921.9 / +15.6  +934.5 / +0.9
+==============  =====  ==============  ==============
+
+Setup and hold in ps after extraction, one corner a session.
+
+The clk tree through the stages, own ``clock-tree`` check (SS / FF, ps):
+
+======================================  ===============  ==================  ====================
+Database and parasitics                 clk skew         aclk less clk mean  Largest SRAM lead, SS
+======================================  ===============  ==================  ====================
+Tree stage, placement estimate          83.0 / 35.9      -4.7 / +0.2         83.1
+Global routing, its parasitics          30.5 / 24.3      +28.1 / +17.0       127.4
+Routed, extracted                       56.3 / 34.1      +34.2 (fail) / +21  113.1
+Repaired, extracted                     54.4 / 39.0      -1.8 / +0.5         123.7
+Final, extracted                        47.2 / 34.8      -7.4 / -1.4         130.8 (fail)
+Run 011 final                           137.3 / 104.4    pass                97.6
+Release 1.0 final                       84.5 / 63.6      pass                --
+======================================  ===============  ==================  ====================
+
+The balance on global routes held after routing to within 26 ps at SS,
+more than the 15 ps that run 011 had suggested, and the final tree is
+47.2 ps at SS and 34.8 ps at FF, against 60. aclk's skew is 11.3 ps. Its
+mean came 34.2 ps after clk's on the routed database, and the repair took a
+buffer off its root. The picture beside this record
+(``012_clock_arrival.png``) shows the final arrivals at SS. The late
+registers (orange) stand in the strips east of the SRAM columns and in the
+middle channel, and no gated tree crosses the columns any more.
+
+One SRAM lead misses the limit. ``u_atten_y_even`` is clocked 130.8 ps
+ahead of the registers' mean at SS, 0.8 ps over 130. The balance delays the
+registers and not the SRAM branches, so the leads grew by 40 to 50 ps from the tree stage to global routing. The
+repair stage corrects leads over 110 ps, but it measures them against the
+flow's mean arrival, which read 98.1 ps for this pin where the check reads
+123.7 ps, and recovery's Vt swaps on 1,155 clock leaves then moved the
+registers' mean by about 7 ps. The item stays open in ``signoff/pending``.
+Measuring the lead as the check does, and limiting it before recovery to
+about 115 ps, is the fix, and needs the repair stage again.
+
+The tree's cells and cost (clock power from ``scripts/clock_power.tcl`` at TT
+on the final SPEF, except where noted):
+
+================================  ===============  ===============
+Figure                            Run 011          Run 012
+================================  ===============  ===============
+Clock gates                       248              252
+Clock buffers                     2,622            4,165
+of which balance buffers          758              2,401
+Hold buffers, tree stage          3,775            3,859
+Hold buffers, global routing      379              499
+Hold buffers, repair              8                86
+Clock nets' capacitance           13.65 pF         14.20 pF
+Clock power, default activity     9.22 mW          11.38 mW
+Clock power, workload (sign-off)  6.27 mW          8.54 mW
+================================  ===============  ===============
+
+The better balance cost buffers, not saved them. Balancing twice, first on
+the placement estimate (701 skew buffers) and then on global routes (1,120
+more, 22 taken off) and once more in the repair (602), stacked delay on most
+groups to reach the late ones. Clock power on the workload rose by 2.3 mW
+and total power from 58.7 to 60.8 mW. A single balance on global routes,
+with the tree stage's skew buffers left out and a target set by the latest
+group that cannot be trimmed, is the next step. A variant that chose that
+target tried on this run's tree reached 40.1 ps on global routes with 748
+buffers instead of 1,120 and 26.4 ps, and was not used because of the
+skew margin.
+
+Sign-off
+--------
+
+The whole sign-off run inside ``make signoff`` passed 28 checks and failed
+only ``record`` (power 60.84 mW and wire 529,297 um against run 011's
+recorded 58.68 mW and 571,790 um). ``make signoff`` exited non-zero, because
+the own ``clock-tree`` check failed on the SRAM lead; ``scan-shift`` and
+``check-views``, which make then left out, were run by hand on the same
+database and passed (768 bits through the eight chains; every port of the
+models 0.5 ps pessimistic at SS, TT and FF).
+
+=================  ============================================
+Figure             Run 012
+=================  ============================================
+Setup, SS          +15.0 ps (func), +921.9 ps (shift)
+Hold, FF           +0.9 ps in both modes
+Power, TT          60.8 mW (SRAMs 39.9 mW, clock network 8.5 mW,
+                   leakage 0.81 mW)
+IR drop            0.58% (4.1 mV)
+Wire               529,297 um on M2 to M7, no router marker
+Vt after recovery  1.7% SLVT, 90.4% RVT (16.2% SLVT before)
+Logic leakage, TT  31.4 uW (182.0 uW before recovery)
+DRC, LVS           pass, pass
+=================  ============================================

@@ -8,7 +8,7 @@ panel under its current budget, and applies both to the next frame with a fixed
 16-cycle pixel latency. The block has two solver lanes, six SRAMs and about
 70,000 logic cells, and it is laid out flat.
 
-![Placement by unit, run 011](doc/layout.png)
+![Placement by unit, run 012](doc/layout.png)
 
 The specification (`doc/specification.rst`) gives every number and rule of the
 function, the floorplan and the power grid. The ports and registers are in
@@ -16,38 +16,36 @@ function, the floorplan and the power grid. The ports and registers are in
 notes for chip integration in `doc/integration.rst`. `runs/` records every run
 that decided something.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 37c2444. Release 1.0 (commit 3f82274) stays
-buildable at its commit.
+Release 1.2 is named below once committed. Releases 1.0 (commit 3f82274)
+and 1.1 (commit 37c2444) stay buildable at their commits.
 
-**Signed off, with the clock-tree limit open.** The whole sign-off run on run
-011's final database ends in SIGNOFF PASS (29 checks), and so does the run
-with the release bars (`--release`). Setup, hold and the electrical limits
-are met at SS, TT and FF in both modes after leakage recovery. Every own
-check passes but `clock-tree`, which stays open in `signoff/pending`.
+**Signed off by sign-off's checks, with one own limit open.** The whole
+sign-off run on run 012's final database passes every check but `record`,
+whose recorded figures were run 011's (below, the `--record` and
+`--release` runs). The `clk` tree now meets the project's 60 ps: its
+registers spread 47.2 ps at SS and 34.8 ps at FF on the final database
+(release 1.1: 137.3 and 104.4, release 1.0: 84.5 and 63.6). The own
+`clock-tree` check still fails, by 0.8 ps, on one SRAM clock pin clocked
+130.8 ps ahead of the registers' mean (limit 130), so `make signoff` exits
+non-zero. That item is open in `signoff/pending`.
 
-Release 1.1 was rebuilt from a clean checkout with an empty `build/` link, stage
-by stage (run 011). Its Liberty models now carry the block's OCV and `make
-check-views` fails on a model that is optimistic, or more than 2 ps
-pessimistic, at any port and corner. The tree stage places the clock cells
-beside their loads and builds the tree without dummy loads, which cut the
-tree's clock power at TT from 12.8 to 9.7 mW on the same placement. But the
-`clk` registers spread 137.3 ps at SS and 104.4 ps at FF on the final database (60 ps
-is the project's limit, release 1.0 had 84.5 and 63.6), so the own
-`clock-tree` check fails and `make signoff` exits non-zero. The detailed
-route took 1 h 52 min at 8 threads (run 009: 2 h 11 min), and the repair's
-routing still needed three attempts for pins without access point.
+Run 012 balanced the tree a second time on global-route parasitics, which
+followed the routed tree within 4 ps a stage for 95% of the stages where the
+placement estimate had missed the long upper nets by up to 44 ps. Wide clock
+gates are now copied by region, so no gated tree crosses the SRAM columns.
+The better balance cost 1,543 more clock buffers than release 1.1 and 2.3 mW
+more clock power on the workload. Placement padding is off. The detailed
+route took 2 h 11 min at 8 threads.
 
 RTL freeze: commit 1a3d908. From then on CI also runs coverage, and every RTL
 change needs a reason from a report, a review or a failing test in its commit
 message. No RTL change has been made since.
 
-Figures come from run 011 (synthesis to routing with the scripts of commit
-af624eb, the repair, recovery and views with those of commit fae096f), the
-whole sign-off run on its final database and
-the own checks on the same database. `runs/011_release_1_1.rst` has the
-details.
+Figures come from run 012 (the flow scripts of commit 551fe52), the whole
+sign-off run on its final database and the own checks on the same database.
+`runs/012_clock_balance_on_routes.rst` has the details.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
@@ -56,22 +54,22 @@ details.
 | Full 47 x 29 solve within 51,200 cycles | 23,296 (`FIGURE solve_cycles`) | sign-off bench, `+test=solve_full` |
 | Bench, coverage (90% lines and branches), mutants | PASS; 99.0% of lines, 97.9% of branches; 50 mutants caught, none survived | sign-off |
 | Gate-level simulation, synthesized and final netlists | PASS, 24 of 24 runs | sign-off `gatesim` |
-| Equivalence with the synthesized netlist and the RTL | PASS (75 outputs, 10,068 registers), PASS (10,229 of 10,231 registers proved, 2 on 20,000 random cycles) | sign-off `equiv`, `rtl` |
-| `clk` 946.9 ps at SS, setup, with 5% OCV | met, +15.0 ps at SS after leakage recovery (+29.2 before) | sign-off `slack`, `mode_slack` |
-| Hold at SS and FF | met, +2.4 ps at FF and +17.6 ps at SS, in both modes | sign-off `slack`, `mode_slack` |
+| Equivalence with the synthesized netlist and the RTL | PASS, with `scan_en` at 0 (10,068 registers); PASS (2 of 31,138 compare points on 20,000 random cycles, the rest proved) | sign-off `equiv`, `rtl` |
+| `clk` 946.9 ps at SS, setup, with 5% OCV | met, +15.0 ps at SS after leakage recovery (+17.0 before) | sign-off `slack`, `mode_slack` |
+| Hold at SS and FF | met, +0.9 ps at FF and +15.6 ps at SS, in both modes | sign-off `slack`, `mode_slack` |
 | Slew, capacitance, fanout | met at SS, TT and FF | sign-off `electrical` |
 | Routing, DRC, LVS | no router marker; DRC PASS; LVS PASS | sign-off `routing`, `drc`, `lvs` |
 | Outline 2:1 at 53% starting utilization, at most 32,500 um2 | die 254.88 x 127.44 um (32,482 um2), core 246.24 x 123.12 um, 53.0% at the floorplan | `check-floorplan`, sign-off `goals` |
 | Keep-out 24 x 24 um, no cells, no M1 to M7 | PASS, nothing in it | `check-keepout` |
-| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 571,794 um | sign-off `routing` |
-| Power on the workload | 58.7 mW at TT, of which 39.9 mW SRAMs (estimate), 6.3 mW clock network and 0.81 mW leakage | sign-off `power` |
-| Static IR drop within 3% per rail | 0.58% (4.1 mV) on VDD, 0.48% on VSS, fed over the M9 pins of each rail | sign-off `ir` |
-| SLVT at most 32%, RVT at least 35%, after leakage recovery | 1.6% SLVT, 92.3% RVT (16.6% and 60.6% before) | `vt-census` |
-| Leakage at TT | logic 29.5 uW (181.8 uW before recovery); SRAMs 773.4 uW (estimate from typical-only models) | `vt-census` |
-| Clock trees | `clk` registers spread 137.3 ps at SS and 104.4 ps at FF (limit 60, open; 84.5 and 63.6 in release 1.0); `aclk` 11.0 ps, its mean 2.3 ps before `clk`'s at SS (limit 30); SRAM clock pins 33.0 to 97.6 ps ahead of the registers at SS (at most 130) | `clock-tree` |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes; abstract and netlist read back clean; every port of each Liberty model 0 to 2 ps pessimistic against flat timing (0.5 ps measured), never optimistic | `make views`, `check-views` |
-| Size | 70,258 logic cells (LANES = 2), 75,382 cells in the synthesized netlist, 81,135 placed after tree and repair | sign-off `size` |
-| Full scan, 8 chains, clock gating | 8 chains (388 `aclk` flops in chain 0, 1,382 or 1,383 in chains 1 to 7) flushed in simulation of the final netlist; 248 clock gates | `scan-shift`, run 004 |
+| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 529,297 um | sign-off `routing` |
+| Power on the workload | 60.8 mW at TT, of which 39.9 mW SRAMs (estimate), 8.5 mW clock network and 0.81 mW leakage | sign-off `power` |
+| Static IR drop within 3% per rail | 0.58% (4.1 mV) worst rail, fed over the 23 M9 pins of each rail | sign-off `ir` |
+| SLVT at most 32%, RVT at least 35%, after leakage recovery | 1.7% SLVT, 90.4% RVT (16.2% SLVT before) | `vt-census` |
+| Leakage at TT | logic 31.4 uW (182.0 uW before recovery); SRAMs 773.4 uW (estimate from typical-only models) | `vt-census` |
+| Clock trees | `clk` registers spread 47.2 ps at SS and 34.8 ps at FF (limit 60); `aclk` 11.3 ps, its mean 7.4 ps before `clk`'s at SS (limit 30); SRAM clock pins 95.1 to 130.8 ps ahead of the registers at SS (at most 130, missed by 0.8 ps on `u_atten_y_even`, open) | `clock-tree` |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes; abstract and netlist read back clean; every port of each Liberty model 0 to 2 ps pessimistic against flat timing (0.5 ps measured), never optimistic | `make views`, `check-views` (run by hand on run 012) |
+| Size | 70,258 logic cells (LANES = 2), 75,382 cells in the synthesized netlist, 82,678 placed after tree and repair | sign-off `size` |
+| Full scan, 8 chains, clock gating | 8 chains flushed in simulation of the final netlist; 252 clock gates (248 from synthesis, 4 copies by region) | `scan-shift`, run 004, run 012 |
 
 ## Tools
 
@@ -161,37 +159,36 @@ Closed:
 - A 2:1 die of 254.88 x 127.44 um (32,482 um2) around the 53% core.
 - Constraints for `func` and `shift`, with `scan_en` timed in `shift`.
 - Scan chains, clock trees, global and detailed routing, the repair on the
-  routed database and leakage recovery (37,905 Vt swaps, logic leakage at TT
-  from 181.8 to 29.5 uW). Setup, hold and the electrical limits are met at
+  routed database and leakage recovery (37,414 Vt swaps, logic leakage at TT
+  from 182.0 to 31.4 uW). Setup, hold and the electrical limits are met at
   every corner in both modes.
 - Clock cells placed beside their loads, no leaf farther than 20 um from a
-  register, and no dummy loads in the tree (clock power of the tree at TT
-  9.7 mW against 12.8 mW with release 1.0's tree stage on the same
-  placement).
+  register, wide clock gates copied by region, and the tree balanced again
+  on global-route parasitics and once on the extracted ones: `clk` within
+  47.2 ps at SS and 34.8 ps at FF after routing (limit 60).
 - Hand-off views from the final database, each read back by its tool. The
   Liberty models carry the block's OCV and are checked per port against flat
   timing, 0 to 2 ps pessimistic.
-- A rebuild from a clean checkout, stage by stage with unchanged input
-  checksums (run 011). The detailed route took 1 h 52 min at 8 threads.
+- A rebuild from a fresh `build/` link, stage by stage with unchanged input
+  checksums (run 012). The detailed route took 2 h 11 min at 8 threads.
 
 Open (see `signoff/pending`):
 
-- The `clk` tree's registers spread 137.3 ps at SS and 104.4 ps at FF after
-  routing (the project's limit is 60 ps, release 1.0 had 84.5 and 63.6). 98%
-  of the registers lie within 80 ps at SS. The tail is the accumulator's
-  gated tree, whose upper wires cross the pin channel, and the balance rests
-  on a placement estimate of the clock wires that reads the routed upper nets
-  several times too fast. The fix needs balancing on routed clock parasitics
-  and a new route (run 011).
-- The repair stage's routing still stops on scan-enable pins without access
-  point (DRT-1231) on nets that the repair never touched, and needed three
-  attempts in run 011. Neither the fill nor the neighbouring cells change
-  around those pins, so the cause lies in the router's pin access on a routed
-  database and was not found. The retry stays.
-- Placement padding did not cut the router's first iterations (24,293
-  markers after iteration 0 against 20,070 in run 009). The markers per
-  iteration could not be mapped, because the router wrote no report before
-  its last iteration.
+- One SRAM clock pin (`u_atten_y_even`) is clocked 130.8 ps ahead of the
+  `clk` registers' mean at SS, 0.8 ps over the project's 130 ps, so the own
+  `clock-tree` check fails and `make signoff` exits non-zero. The repair
+  stage measures the leads on another mean than the check, and leakage
+  recovery moved the registers after it (run 012).
+- The balance adds delay where it could take it away: 4,165 clock buffers
+  (2,401 of them for balance) against 2,622 in release 1.1, and 8.5 mW of
+  clock power on the workload against 6.3 mW. One balance on global routes,
+  without the tree stage's, should need far fewer.
+- The repair stage's routing still stops on pins without access point
+  (DRT-1231) on nets that the repair never touched, and needed two attempts
+  in run 012. The retry stays.
+- Without placement padding the router's iteration 1 left 6,497 markers
+  against 4,411 with it (run 011), twice as many in the pin channel. Padding
+  should come back there and in the strips beside the SRAMs.
 - The line-start and frame-start rule of the stream must be confirmed with the
   display pipe (`doc/integration.rst`).
 - Every SRAM figure (timing through them, their power, leakage and the IR
