@@ -346,3 +346,12 @@ Vt after recovery  1.7% SLVT, 90.4% RVT (16.2% SLVT before)
 Logic leakage, TT  31.4 uW (182.0 uW before recovery)
 DRC, LVS           pass, pass
 =================  ============================================
+
+After it, ``signoff run signoff/pilchard_dpl.toml --record`` ended in SIGNOFF
+PASS (28 checks) and wrote this run's figures to ``runs/signoff.csv``, and
+``signoff run signoff/pilchard_dpl.toml --release`` was run on the same
+database; the README gives its verdict.
+
+Not checked or not done: the tree stage was not rerun with the split
+threshold or the balance target varied; the SRAM lead was not corrected; the
+route with padding only in the pin channel was not tried.
