@@ -349,8 +349,8 @@ DRC, LVS           pass, pass
 
 After it, ``signoff run signoff/pilchard_dpl.toml --record`` ended in SIGNOFF
 PASS (28 checks) and wrote this run's figures to ``runs/signoff.csv``, and
-``signoff run signoff/pilchard_dpl.toml --release`` was run on the same
-database; the README gives its verdict.
+``signoff run signoff/pilchard_dpl.toml --release`` on the same database
+ended in SIGNOFF PASS (29 checks).
 
 Not checked or not done: the tree stage was not rerun with the split
 threshold or the balance target varied; the SRAM lead was not corrected; the

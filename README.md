@@ -18,14 +18,15 @@ that decided something.
 
 ## Release 1.2
 
-Release 1.2 is named below once committed. Releases 1.0 (commit 3f82274)
-and 1.1 (commit 37c2444) stay buildable at their commits.
+Release 1.2 is commit 1a8afa9. Releases 1.0 (commit 3f82274) and 1.1
+(commit 37c2444) stay buildable at their commits.
 
 **Signed off by sign-off's checks, with one own limit open.** The whole
 sign-off run on run 012's final database passes every check but `record`,
 whose recorded figures were run 011's. The run with `--record` then ended
 in SIGNOFF PASS (28 checks) and wrote run 012's figures to
-`runs/signoff.csv`; the run with the release bars (`--release`) followed. The `clk` tree now meets the project's 60 ps: its
+`runs/signoff.csv`, and the run with the release bars (`--release`) ended
+in SIGNOFF PASS (29 checks). The `clk` tree now meets the project's 60 ps: its
 registers spread 47.2 ps at SS and 34.8 ps at FF on the final database
 (release 1.1: 137.3 and 104.4, release 1.0: 84.5 and 63.6). The own
 `clock-tree` check still fails, by 0.8 ps, on one SRAM clock pin clocked
