@@ -18,12 +18,12 @@ $(BUILD)/sums/route: $(BUILD)/5_1_grt.odb flow/route.tcl flow/load.tcl $(CONSTRA
 	$(checksum)
 
 $(BUILD)/sums/eco: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl \
-		flow/clock_routes.tcl flow/load.tcl \
+		flow/clock_routes.tcl flow/load.tcl scripts/clock_sinks.tcl \
 		$(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
 $(BUILD)/sums/recover: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/recover.tcl flow/load.tcl \
-		scripts/vt_census.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
+		scripts/clock_sinks.tcl scripts/vt_census.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 
 $(BUILD)/sums/finish: $(BUILD)/5_4_recover.odb flow/finish.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE

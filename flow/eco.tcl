@@ -112,7 +112,9 @@ proc remove_root_buffers {clock count} {
   }
   return $removed
 }
-set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+source scripts/clock_sinks.tcl
+set means [register_mean_arrivals]
+set gap [expr {[dict get $means clk] - [dict get $means aclk]}]
 set count [expr {int(round($gap / 22.0))}]
 if {$count > 0} {
   delay_clock_root aclk [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt] $count
@@ -124,23 +126,37 @@ utl::info FLW 731 [format "clk less aclk %.1f ps at slow, %+d buffers at aclk's 
 # SRAM clock leads
 # The balance delays the registers and not the SRAM branches, so an SRAM
 # clock pin can come more than the 130 ps allowed ahead of the registers'
-# mean. A lead over 110 ps at SS is brought back towards 90 ps by BUFx4
+# mean. Leads are read as the clock-tree check reads them
+# (scripts/clock_sinks.tcl: late arrivals on both sides). Run 012's repair
+# read the registers' mean as sign-off's midpoint of early and late
+# arrival, and logged every lead 38.5 ps (within 0.1 ps) under what the
+# check read on the final database, where one pin was 130.8 ps ahead. Of
+# that, the leakage recovery's clock-leaf swaps made 7 ps and the
+# definition about 5% of the insertion delay; the rest is this stage's
+# own changes after the reading and their extraction. A lead over 105 ps
+# here is brought back towards 90 ps by BUFx4 (about 22 ps each at SS)
 # ahead of the branch's pin buffer.
-set mean [mean_clock_arrival clk slow]
+set lead_over 105.0
+set lead_target 90.0
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+foreach entry [sram_clock_leads] {
+  lassign $entry pin name lead
+  if {$name ne "clk"} {
     continue
   }
-  set lead [expr {$mean - [get_property [get_pins [$inst getName]/clk] arrival_max_rise]}]
+  set inst_name [file dirname $pin]
   set count 0
-  if {$lead > 110.0} {
-    set count [expr {int(round(($lead - 90.0) / 22.0))}]
-    set pin_buffer [$block findInst [file dirname [$inst getName]]/clock_pin_buffer]
+  if {$lead > $lead_over} {
+    set count [expr {max(1, int(round(($lead - $lead_target) / 22.0)))}]
+    set pin_buffer [$block findInst [file dirname $inst_name]/clock_pin_buffer]
     delay_clock_input $pin_buffer $count $buffer_master
   }
   utl::info FLW 732 [format "%s clocked %.1f ps ahead of the registers' mean at slow, %d buffers added" \
-    [$inst getName] $lead $count]
+    $inst_name $lead $count]
+}
+foreach entry [sram_clock_leads] {
+  lassign $entry pin name lead
+  utl::info FLW 733 [format "%s clocked %.1f ps ahead of the %s registers' mean at slow after the buffers" $pin $lead $name]
 }
 
 # Run 007's sign-off read the same setup and hold as this extraction, so

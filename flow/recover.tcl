@@ -475,6 +475,43 @@ if {[llength $moved]} {
 note [format "clock leaves: %d tried, %d kept; latest register clk %.1f -> %.1f ps at SS" \
   [llength $cells] $kept $late_before(clk) $late_after(clk)]
 
+# SRAM clock leads after the leaf swaps
+# A slower leaf delays its registers and so the registers' mean, which
+# widens every SRAM lead (run 012: 7 ps, one pin to 130.8 ps against 130).
+# The leads are read as the clock-tree check reads them; where one is over
+# 125 ps at SS, or the skew over 55 ps, the round's leaves go back.
+source scripts/clock_sinks.tcl
+proc lead_summary {} {
+  set worst ""
+  set text {}
+  foreach entry [sram_clock_leads] {
+    lassign $entry pin name lead
+    if {$lead eq ""} {
+      utl::error FLW 765 "$pin: $name reaches no register"
+    }
+    if {$worst eq "" || $lead > $worst} {
+      set worst $lead
+    }
+    lappend text [format "%s %.1f" [file dirname [file dirname $pin]] $lead]
+  }
+  set values [dict get [dict get [clock_sink_arrivals] registers] clk]
+  set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  return [list $worst $skew [join $text ", "]]
+}
+lassign [lead_summary] worst_lead clk_skew text
+note [format "after the leaves: clk skew %.1f ps at SS, SRAM leads %s ps" $clk_skew $text]
+if {$kept && ($worst_lead > 125.0 || $clk_skew > 55.0)} {
+  foreach inst $cells {
+    if {[[$inst getMaster] getName] ne $leaf_master($inst)} {
+      swap $inst $leaf_master($inst)
+    }
+  }
+  incr swapped_total [expr {-$kept}]
+  set kept 0
+  lassign [lead_summary] worst_lead clk_skew text
+  note [format "leaves back: clk skew %.1f ps at SS, SRAM leads %s ps" $clk_skew $text]
+}
+
 # Hold misses left by the repair
 # The repair's routing can leave a few scan paths short of hold at FF (run
 # 012: 24 endpoints under 5 ps, worst -4.7 ps), and the rounds above leave
@@ -535,6 +572,8 @@ read_spef -corner fast $::env(RESULTS_DIR)/5_4_recover.spef
 set setup [expr {[sta::worst_slack -max]}]
 set hold [expr {[sta::worst_slack -min]}]
 note [format "extracted: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+lassign [lead_summary] worst_lead clk_skew text
+note [format "extracted: clk skew %.1f ps at SS, SRAM leads %s ps" $clk_skew $text]
 close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 if {$setup < 0 || $hold < 0} {

@@ -97,46 +97,13 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 
-# Sinks
-# Every register clock pin, and apart from them the SRAM clock pins, which
-# are clocked early on purpose. Clock gates are not sinks, the flops behind
-# them are.
-set registers [all_registers -clock_pins]
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      if {[get_property $pin direction] eq "input" && [get_property $pin clocks] ne ""} {
-        lappend macro_pins $pin
-      }
-    }
-  }
-}
-set registers [lmap pin $registers {expr {$pin in $macro_pins ? [continue] : $pin}}]
-
-set to_ps [expr {[sta::unit_scale time] / 1e-12}]
-set unclocked {}
+# Sinks, their arrivals and the SRAM leads, as the flow's stages read them
+source [file join [file dirname [info script]] clock_sinks.tcl]
+set macro_pins [sram_clock_pins]
+set sinks [clock_sink_arrivals]
+set unclocked [dict get $sinks unclocked]
 foreach name {clk aclk} {
-  set arrivals($name) {}
-  set macro_arrivals($name) {}
-}
-foreach pin [concat $registers $macro_pins] {
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1} {
-    lappend unclocked [get_full_name $pin]
-    continue
-  }
-  set name [get_full_name [lindex $clocks 0]]
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    lappend unclocked [get_full_name $pin]
-    continue
-  }
-  if {$pin in $macro_pins} {
-    lappend macro_arrivals($name) [list [get_full_name $pin] [expr {$arrival * $to_ps}]]
-  } else {
-    lappend arrivals($name) [expr {$arrival * $to_ps}]
-  }
+  set arrivals($name) [expr {[dict exists $sinks registers $name] ? [dict get $sinks registers $name] : {}}]
 }
 
 # Report
@@ -172,17 +139,14 @@ judge [expr {[llength $unclocked] == 0}] "every sink has exactly one clock ([lle
 
 # SRAM lead: the registers' mean arrival of the SRAM's clock less the pin's
 lassign $::env(SRAM_LEAD_PS) lead_min lead_max
-foreach name {clk aclk} {
-  foreach entry $macro_arrivals($name) {
-    lassign $entry pin arrival
-    if {![info exists mean($name)]} {
-      judge 0 "$pin: $name reaches no register to compare with"
-      continue
-    }
-    set lead [expr {$mean($name) - $arrival}]
-    judge [expr {$lead >= $lead_min && $lead <= $lead_max}] \
-      [format "%s clocked %.1f ps ahead of the %s registers' mean, %s to %s" $pin $lead $name $lead_min $lead_max]
+foreach entry [sram_clock_leads $sinks] {
+  lassign $entry pin name lead
+  if {$lead eq ""} {
+    judge 0 "$pin: $name reaches no register to compare with"
+    continue
   }
+  judge [expr {$lead >= $lead_min && $lead <= $lead_max}] \
+    [format "%s clocked %.1f ps ahead of the %s registers' mean, %s to %s" $pin $lead $name $lead_min $lead_max]
 }
 
 set max_skew $::env(MAX_SKEW_PS)
