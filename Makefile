@@ -121,7 +121,7 @@ own-checks: reset-x check-keepout vt-census clock-tree scan-shift check-views
 # Each step runs even when an earlier check fails, and the target fails at the end.
 signoff: place gds views
 	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) -k --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
 	exit $$status
 
