@@ -8,7 +8,7 @@ panel under its current budget, and applies both to the next frame with a fixed
 16-cycle pixel latency. The block has two solver lanes, six SRAMs and about
 70,000 logic cells, and it is laid out flat.
 
-![Placement by unit, run 012](doc/layout.png)
+![Placement by unit, run 013](doc/layout.png)
 
 The specification (`doc/specification.rst`) gives every number and rule of the
 function, the floorplan and the power grid. The ports and registers are in
@@ -16,38 +16,38 @@ function, the floorplan and the power grid. The ports and registers are in
 notes for chip integration in `doc/integration.rst`. `runs/` records every run
 that decided something.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 1a8afa9. Releases 1.0 (commit 3f82274) and 1.1
-(commit 37c2444) stay buildable at their commits.
+Release 1.3 is commit RELEASE_COMMIT, whose flow is that of commit 5414b80.
+Releases 1.0 (commit 3f82274), 1.1 (commit 37c2444) and 1.2 (commit
+1a8afa9) stay buildable at their commits.
 
-**Signed off by sign-off's checks, with one own limit open.** The whole
-sign-off run on run 012's final database passes every check but `record`,
-whose recorded figures were run 011's. The run with `--record` then ended
-in SIGNOFF PASS (28 checks) and wrote run 012's figures to
+**Signed off.** One `make signoff` from a fresh clone of commit 5414b80,
+with a fresh `build/` link at 8 threads, built the block from the RTL to
+GDS and views in 4 h 15 min and exited 0: every own check passed and the
+sign-off run ended in SIGNOFF PASS (28 checks, `record` included). The run
+with `--record` then ended in SIGNOFF PASS (27 checks) and renewed
 `runs/signoff.csv`, and the run with the release bars (`--release`) ended
-in SIGNOFF PASS (29 checks). The `clk` tree now meets the project's 60 ps: its
-registers spread 47.2 ps at SS and 34.8 ps at FF on the final database
-(release 1.1: 137.3 and 104.4, release 1.0: 84.5 and 63.6). The own
-`clock-tree` check still fails, by 0.8 ps, on one SRAM clock pin clocked
-130.8 ps ahead of the registers' mean (limit 130), so `make signoff` exits
-non-zero. That item is open in `signoff/pending`.
+in SIGNOFF PASS (28 checks). `signoff/pending` is empty.
 
-Run 012 balanced the tree a second time on global-route parasitics, which
-followed the routed tree within 4 ps a stage for 95% of the stages where the
-placement estimate had missed the long upper nets by up to 44 ps. Wide clock
-gates are now copied by region, so no gated tree crosses the SRAM columns.
-The better balance cost 1,543 more clock buffers than release 1.1 and 2.3 mW
-more clock power on the workload. Placement padding is off. The detailed
-route took 2 h 11 min at 8 threads.
+Release 1.2 missed the SRAM clock lead by 0.8 ps because the repair stage
+read the registers' mean as sign-off's midpoint of early and late arrival,
+29.8 ps under the own check's late reading. The repair and recovery stages
+now read the leads as the check does (`scripts/clock_sinks.tcl`), the
+repair brings leads over 105 ps back towards 90 ps before leakage
+recovery, and every SRAM clock pin lies 91.8 to 105.1 ps ahead of the
+registers' mean at SS (limit 130). The `clk` tree is release 1.2's: 47.2 ps
+at SS and 34.8 ps at FF (limit 60), with 4,170 clock buffers and 8.5 mW of
+clock power on the workload. A single balance on global routes was built
+and measured, and it did not need fewer buffers, so it was not routed.
 
 RTL freeze: commit 1a3d908. From then on CI also runs coverage, and every RTL
 change needs a reason from a report, a review or a failing test in its commit
 message. No RTL change has been made since.
 
-Figures come from run 012 (the flow scripts of commit 551fe52), the whole
-sign-off run on its final database and the own checks on the same database.
-`runs/012_clock_balance_on_routes.rst` has the details.
+Figures come from run 013 (the release run above), the sign-off run inside
+it and the own checks on the same database.
+`runs/013_release_1_3.rst` has the details.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
@@ -63,15 +63,15 @@ sign-off run on its final database and the own checks on the same database.
 | Routing, DRC, LVS | no router marker; DRC PASS; LVS PASS | sign-off `routing`, `drc`, `lvs` |
 | Outline 2:1 at 53% starting utilization, at most 32,500 um2 | die 254.88 x 127.44 um (32,482 um2), core 246.24 x 123.12 um, 53.0% at the floorplan | `check-floorplan`, sign-off `goals` |
 | Keep-out 24 x 24 um, no cells, no M1 to M7 | PASS, nothing in it | `check-keepout` |
-| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 529,297 um | sign-off `routing` |
-| Power on the workload | 60.8 mW at TT, of which 39.9 mW SRAMs (estimate), 8.5 mW clock network and 0.81 mW leakage | sign-off `power` |
+| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 529,300 um | sign-off `routing` |
+| Power on the workload | 60.9 mW at TT, of which 39.9 mW SRAMs (estimate), 8.5 mW clock network and 0.81 mW leakage | sign-off `power` |
 | Static IR drop within 3% per rail | 0.58% (4.1 mV) worst rail, fed over the 23 M9 pins of each rail | sign-off `ir` |
-| SLVT at most 32%, RVT at least 35%, after leakage recovery | 1.7% SLVT, 90.4% RVT (16.2% SLVT before) | `vt-census` |
-| Leakage at TT | logic 31.4 uW (182.0 uW before recovery); SRAMs 773.4 uW (estimate from typical-only models) | `vt-census` |
-| Clock trees | `clk` registers spread 47.2 ps at SS and 34.8 ps at FF (limit 60); `aclk` 11.3 ps, its mean 7.4 ps before `clk`'s at SS (limit 30); SRAM clock pins 95.1 to 130.8 ps ahead of the registers at SS (at most 130, missed by 0.8 ps on `u_atten_y_even`, open) | `clock-tree` |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes; abstract and netlist read back clean; every port of each Liberty model 0 to 2 ps pessimistic against flat timing (0.5 ps measured), never optimistic | `make views`, `check-views` (run by hand on run 012) |
-| Size | 70,258 logic cells (LANES = 2), 75,382 cells in the synthesized netlist, 82,678 placed after tree and repair | sign-off `size` |
-| Full scan, 8 chains, clock gating | 8 chains flushed in simulation of the final netlist; 252 clock gates (248 from synthesis, 4 copies by region) | `scan-shift`, run 004, run 012 |
+| SLVT at most 32%, RVT at least 35%, after leakage recovery | 1.7% SLVT, 90.3% RVT (16.2% SLVT before) | `vt-census` |
+| Leakage at TT | logic 31.5 uW (182.0 uW before recovery); SRAMs 773.4 uW (estimate from typical-only models) | `vt-census` |
+| Clock trees | `clk` registers spread 47.2 ps at SS and 34.8 ps at FF (limit 60); `aclk` 11.3 ps, its mean 7.4 ps before `clk`'s at SS (limit 30); SRAM clock pins 91.8 to 105.1 ps ahead of the registers' mean at SS and 49.3 to 62.7 ps at FF (at most 130) | `clock-tree` |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes; abstract and netlist read back clean; every port of each Liberty model 0 to 2 ps pessimistic against flat timing (0.5 ps measured), never optimistic | `make views`, `check-views` |
+| Size | 70,258 logic cells (LANES = 2), 75,382 cells in the synthesized netlist, 82,683 placed after tree and repair (`vt-census`) | sign-off `size` |
+| Full scan, 8 chains, clock gating | 8 chains flushed in simulation of the final netlist; 252 clock gates (248 from synthesis, 4 copies by region) | `scan-shift`, run 004, run 013 |
 
 ## Tools
 
@@ -124,7 +124,7 @@ models written without the OCV correction).
 | `scripts/check_placed.tcl` | `check-placed` | On the placed design: SDC names that match nothing, unconstrained endpoints other than unstitched scan inputs, macros placed and fixed without overlap, every supply pin on its net, `check_power_grid` on VDD and VSS |
 | `scripts/check_keepout.tcl` | `check-keepout` | No instance and no M1 to M7 shape in the 24 x 24 um north-east corner of the routed die |
 | `scripts/vt_census.tcl` | `vt-census` | Cells by Vt against SLVT at most 32% and RVT at least 35%, and leakage at TT |
-| `scripts/clock_tree.tcl` | `clock-tree` | With the functional constraints, at SS and FF: skew of the `clk` and `aclk` trees over their register clock pins, the gap between the two trees' mean arrivals, and every SRAM clock pin ahead of its registers' mean by at most 130 ps. The target reads the final SPEF; with `PARASITICS=global_routing` the script reads a global-route database's routes instead |
+| `scripts/clock_tree.tcl` | `clock-tree` | With the functional constraints, at SS and FF: skew of the `clk` and `aclk` trees over their register clock pins, the gap between the two trees' mean arrivals, and every SRAM clock pin ahead of its registers' mean by at most 130 ps, all on late arrivals as `scripts/clock_sinks.tcl` reads them for the flow's repair and recovery too. The target reads the final SPEF; with `PARASITICS=global_routing` the script reads a global-route database's routes instead |
 | `scripts/scan_shift.tcl`, `tests/scan_shift_tb.sv` | `scan-shift` | The routed netlist shifts a random pattern through all eight chains with `scan_en` high, and each `scan_out` shows it after exactly the chain length |
 | `scripts/check_views.tcl` | `check-views` | The abstract in OpenROAD: every signal pin on an edge, supply pins on M9 alone, obstructions on M1 to M7 and none in the keep-out corner; the routed netlist linked, with six SRAMs and the abstract's pins as its ports |
 | `scripts/view_ports.tcl` | `check-views` | Each Liberty model on a one-instance top in OpenSTA against flat timing in OpenROAD, per port, for setup and hold at SS, TT and FF: never optimistic and at most 2 ps pessimistic |
@@ -147,6 +147,8 @@ These scripts measure and draw but judge nothing.
 | `scripts/clock_power.tcl` | The trees' buffers, balance buffers, clock gates and the block's hold buffers, the clock nets' capacitance, and clock power at TT with the default activity or with the workload activity that sign-off writes (`ACTIVITY=`) |
 | `scripts/clock_picture.tcl`, `scripts/clock_picture.py` | A PNG of the `clk` registers coloured by their arrival at SS on a SPEF, with the clock gates, buffers and tree connections |
 | `scripts/marker_map.py` | Router markers of one or more marker reports by region of the floorplan, layer and type |
+| `scripts/clock_delay_parts.tcl` | Each `clk` register group's arrival split into port, tree, the tree builder's delay buffers, skew buffers by the stage that added them, clock gates and wires, with the groups that carry the most added delay |
+| `scripts/hold_buffer_causes.tcl` | Every hold buffer traced to the paths it fixes, by class (scan shift, functional, SRAM inputs, ports), stage and the clock arrival difference of launch and capture, and the scan links by where their flops sit in the tree |
 
 ## Closed and open
 
@@ -161,36 +163,43 @@ Closed:
 - A 2:1 die of 254.88 x 127.44 um (32,482 um2) around the 53% core.
 - Constraints for `func` and `shift`, with `scan_en` timed in `shift`.
 - Scan chains, clock trees, global and detailed routing, the repair on the
-  routed database and leakage recovery (37,414 Vt swaps, logic leakage at TT
-  from 182.0 to 31.4 uW). Setup, hold and the electrical limits are met at
+  routed database and leakage recovery (37,362 Vt swaps, logic leakage at TT
+  from 182.0 to 31.5 uW). Setup, hold and the electrical limits are met at
   every corner in both modes.
-- Clock cells placed beside their loads, no leaf farther than 20 um from a
-  register, wide clock gates copied by region, and the tree balanced again
-  on global-route parasitics and once on the extracted ones: `clk` within
-  47.2 ps at SS and 34.8 ps at FF after routing (limit 60).
+- Clock cells placed beside their loads, wide clock gates copied by region,
+  and the tree balanced on global-route parasitics and once on the extracted
+  ones: `clk` within 47.2 ps at SS and 34.8 ps at FF after routing (limit
+  60).
+- SRAM clock leads read one way by the repair, the recovery and the own
+  check, and corrected before recovery: 91.8 to 105.1 ps at SS (limit 130).
 - Hand-off views from the final database, each read back by its tool. The
   Liberty models carry the block's OCV and are checked per port against flat
   timing, 0 to 2 ps pessimistic.
-- A rebuild from a fresh `build/` link, stage by stage with unchanged input
-  checksums (run 012). The detailed route took 2 h 11 min at 8 threads.
+- One `make signoff` from a fresh clone exits 0 (run 013, 4 h 15 min at 8
+  threads, of which 2 h 13 min detailed routing).
 
-Open (see `signoff/pending`):
+Open (none of it is a sign-off or own-check miss, so `signoff/pending` is
+empty):
 
-- One SRAM clock pin (`u_atten_y_even`) is clocked 130.8 ps ahead of the
-  `clk` registers' mean at SS, 0.8 ps over the project's 130 ps, so the own
-  `clock-tree` check fails and `make signoff` exits non-zero. The repair
-  stage measures the leads on another mean than the check, and leakage
-  recovery moved the registers after it (run 012).
-- The balance adds delay where it could take it away: 4,165 clock buffers
-  (2,401 of them for balance) against 2,622 in release 1.1, and 8.5 mW of
-  clock power on the workload against 6.3 mW. One balance on global routes,
-  without the tree stage's, should need far fewer.
+- The tree costs 4,170 clock buffers (2,406 of them for balance) and 8.5 mW
+  of clock power on the workload, against 2,622 and 6.3 mW in release 1.1.
+  Of the registers' mean arrival of 466 ps at SS, 143 ps are skew buffers
+  and the tree builder's delay buffers. A single balance on global routes
+  reached the skew with 692 more skew buffers, so it was not routed. Delay
+  placed higher in the tree is the next thing to try (run 013).
+- 4,196 of the 4,444 hold buffers sit on scan links between clock gates,
+  where pessimism removal recovers little of the derate window. Stitching
+  the chains again within gate groups after the tree should remove most of
+  them; it needs a new route.
+- Padding beside the SRAM columns and in the pin channel cost nothing at
+  placement and global routing; whether it helps the router's first
+  iteration was not measured.
+- The recovery's fallback for a lead over 125 ps protects the lead but left
+  hold at -1.7 ps at FF when tried on run 012's database. It did not act
+  in run 013.
 - The repair stage's routing still stops on pins without access point
   (DRT-1231) on nets that the repair never touched, and needed two attempts
-  in run 012. The retry stays.
-- Without placement padding the router's iteration 1 left 6,497 markers
-  against 4,411 with it (run 011), twice as many in the pin channel. Padding
-  should come back there and in the strips beside the SRAMs.
+  in run 013. The retry stays.
 - The line-start and frame-start rule of the stream must be confirmed with the
   display pipe (`doc/integration.rst`).
 - Every SRAM figure (timing through them, their power, leakage and the IR
