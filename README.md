@@ -18,7 +18,7 @@ that decided something.
 
 ## Release 1.3
 
-Release 1.3 is commit RELEASE_COMMIT, whose flow is that of commit 5414b80.
+Release 1.3 is commit a98fd42, whose flow is that of commit 5414b80.
 Releases 1.0 (commit 3f82274), 1.1 (commit 37c2444) and 1.2 (commit
 1a8afa9) stay buildable at their commits.
 
