@@ -146,7 +146,10 @@ module pilchard_dpl_tb;
   longint cycle_limit = 64'd2_000_000;
   pdl_model model;
 
+  string  reset_case = "";
+
   function automatic void fail(string reason);
+    if (reset_case != "") reason = $sformatf("%s, in case: %s", reason, reset_case);
     $display("BENCH FAIL %s (test %s, cycle %0d, stream at frame %0d line %0d)", reason, test_name, cycle,
              current_frame, stream_line);
     $fatal(1, "%s", reason);
@@ -278,6 +281,7 @@ module pilchard_dpl_tb;
   int  clk_reset_rise_aclk = -1000;
   int  aclk_reset_fall_aclk = 0;
   int  aclk_reset_rise_aclk = -1000;
+  int  aclk_resets = 0;
   bit  axi_abort = 0;
 
   // Solve state seen by the bench
@@ -326,10 +330,11 @@ module pilchard_dpl_tb;
     model.debug_in_flight = (debug_reads_in_flight + debug_writes_in_flight) > 0;
   endfunction
 
-  function automatic void apply_clk_reset_request();
-    if (clk_reset_request == 1) begin
+  // at_cycle is the cycle whose pixel is the first to meet the new level
+  function automatic void drive_clk_reset(logic level, int at_cycle);
+    if (level == 1'b0) begin
       rst_n = 0;
-      clk_reset_fall = cycle;
+      clk_reset_fall = at_cycle;
       clk_reset_fall_aclk = aclk_count;
       model.reset_clk();
       auto_solve_running = 0;
@@ -339,11 +344,16 @@ module pilchard_dpl_tb;
       model.solve_pass_limit = 32;
       dither_uncertain = 0;
       update_solve_flag();
-    end else if (clk_reset_request == 2) begin
+    end else begin
       rst_n = 1;
-      clk_reset_rise = cycle;
+      clk_reset_rise = at_cycle;
       clk_reset_rise_aclk = aclk_count;
     end
+  endfunction
+
+  function automatic void apply_clk_reset_request();
+    if (clk_reset_request == 1) drive_clk_reset(1'b0, cycle);
+    else if (clk_reset_request == 2) drive_clk_reset(1'b1, cycle);
     clk_reset_request = 0;
   endfunction
 
@@ -524,24 +534,42 @@ module pilchard_dpl_tb;
   int read_response_cycles [$];
   bit read_busy = 0;
 
-  // AXI monitors: ready low in reset, responses only when asked, interrupt quiet when masked
+  // AXI monitors: ready low in reset, responses only when asked, interrupt quiet when masked.
+  // The port is judged from the first aclk edge after a reset falls. At power-up the resets are
+  // low from time zero with no falling edge to set the synchronizers, so it is judged from
+  // RESET_READY_CYCLES on.
   always @(negedge clk) begin
-    if (model != null && aclk === 1'b0) begin
-      if ((!rst_n && aclk_count >= clk_reset_fall_aclk + RESET_READY_CYCLES)
-          || (!aresetn && aclk_count >= aclk_reset_fall_aclk + RESET_READY_CYCLES)) begin
+    if (model != null && aclk === 1'b0 && aclk_count >= RESET_READY_CYCLES) begin
+      // a reset driven at this clk edge has reached the outputs
+      #(period_ns / 4.0);
+      if (!rst_n || !aresetn) begin
         if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0) begin
-          fail("AXI ready high while a reset is asserted");
+          fail($sformatf("AXI ready high while a reset is asserted (AWREADY %b WREADY %b ARREADY %b, %s)",
+                         s_axi_awready, s_axi_wready, s_axi_arready,
+                         aresetn ? $sformatf("aclk edge %0d after rst_n fell", aclk_count + 1 - clk_reset_fall_aclk)
+                                 : $sformatf("aclk edge %0d after aresetn fell", aclk_count + 1 - aclk_reset_fall_aclk)));
         end
       end
-      if (!aresetn && aclk_count >= aclk_reset_fall_aclk + RESET_READY_CYCLES) begin
-        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0 || frame_irq !== 1'b0) begin
-          fail("AXI response or frame_irq high while aresetn is asserted");
+      if (!aresetn) begin
+        if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+          fail($sformatf("AXI response high while aresetn is asserted (BVALID %b RVALID %b, aclk edge %0d after it fell)",
+                         s_axi_bvalid, s_axi_rvalid, aclk_count + 1 - aclk_reset_fall_aclk));
+        end
+        if (aclk_count >= aclk_reset_fall_aclk + RESET_READY_CYCLES && frame_irq !== 1'b0) begin
+          fail("frame_irq high while aresetn is asserted");
         end
       end
-      if (aresetn && aclk_count >= aclk_reset_rise_aclk + RESET_READY_CYCLES) begin
-        if (s_axi_bvalid === 1'b1 && !write_busy) fail("write response with no write outstanding");
-        if (s_axi_rvalid === 1'b1 && !read_busy) fail("read data with no read outstanding");
-        if (model.irq_enable == 0 && aclk_count >= irq_quiet_until && frame_irq !== 1'b0) begin
+      if (aresetn) begin
+        if (s_axi_bvalid === 1'b1 && !write_busy) begin
+          fail($sformatf("write response with no write outstanding (aclk edge %0d after aresetn rose)",
+                         aclk_count + 1 - aclk_reset_rise_aclk));
+        end
+        if (s_axi_rvalid === 1'b1 && !read_busy) begin
+          fail($sformatf("read data with no read outstanding (aclk edge %0d after aresetn rose)",
+                         aclk_count + 1 - aclk_reset_rise_aclk));
+        end
+        if (aclk_count >= aclk_reset_rise_aclk + RESET_READY_CYCLES && model.irq_enable == 0
+            && aclk_count >= irq_quiet_until && frame_irq !== 1'b0) begin
           fail("frame_irq high with IRQ_ENABLE clear");
         end
       end
@@ -564,13 +592,16 @@ module pilchard_dpl_tb;
   class bench_sequences;
 
     // AXI timing points: inputs change in the first half of an aclk cycle, outputs are read in
-    // the second half, so nothing races the edges in RTL or gate-level runs.
+    // the second half, so nothing races the edges in RTL or gate-level runs. Outputs are read a
+    // quarter cycle after the clk edge, because a reset driven at that edge drops the readies
+    // before the next aclk edge.
     task axi_drive_point();
       do @(negedge clk); while (aclk !== 1'b1);
     endtask
 
     task axi_sample_point();
       do @(negedge clk); while (aclk !== 1'b0);
+      #(period_ns / 4.0);
     endtask
 
     task wait_cycles(int count);
@@ -604,6 +635,7 @@ module pilchard_dpl_tb;
       int w_index = 0;
       int b_index = 0;
       int waited = 0;
+      int resets;
       bit aw_fire;
       bit w_fire;
       bit b_fire;
@@ -614,8 +646,9 @@ module pilchard_dpl_tb;
       write_response_cycles = {};
       while (write_busy) axi_drive_point();
       write_busy = 1;
+      resets = aclk_resets;
       axi_drive_point();
-      while (b_index < count && !axi_abort) begin
+      while (b_index < count && !axi_abort && aclk_resets == resets) begin
         s_axi_awvalid = aw_index < count;
         if (aw_index < count) s_axi_awaddr = addresses[aw_index];
         s_axi_wvalid = w_index < count;
@@ -625,7 +658,7 @@ module pilchard_dpl_tb;
         end
         s_axi_bready = 1;
         axi_sample_point();
-        if (axi_abort) break;
+        if (axi_abort || aclk_resets != resets) break;
         aw_fire = s_axi_awvalid && s_axi_awready;
         w_fire = s_axi_wvalid && s_axi_wready;
         b_fire = s_axi_bvalid && s_axi_bready;
@@ -664,9 +697,12 @@ module pilchard_dpl_tb;
       end
         axi_drive_point();
       end
-      s_axi_awvalid = 0;
-      s_axi_wvalid = 0;
-      write_busy = 0;
+      // An aresetn assertion has already reset this master, and a later transfer may own the channel.
+      if (aclk_resets == resets) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        write_busy = 0;
+      end
     endtask
 
     // Bookkeeping that follows an accepted write
@@ -696,6 +732,7 @@ module pilchard_dpl_tb;
       int r_index = 0;
       int waited = 0;
       int held = 0;
+      int resets;
       bit ar_fire;
       bit r_fire;
       logic [1:0] expected;
@@ -708,13 +745,14 @@ module pilchard_dpl_tb;
       read_response_cycles = {};
       while (read_busy) axi_drive_point();
       read_busy = 1;
+      resets = aclk_resets;
       axi_drive_point();
-      while (r_index < count && !axi_abort) begin
+      while (r_index < count && !axi_abort && aclk_resets == resets) begin
         s_axi_arvalid = ar_index < count;
         if (ar_index < count) s_axi_araddr = addresses[ar_index];
         s_axi_rready = held >= rready_hold;
         axi_sample_point();
-        if (axi_abort) break;
+        if (axi_abort || aclk_resets != resets) break;
         ar_fire = s_axi_arvalid && s_axi_arready;
         r_fire = s_axi_rvalid && s_axi_rready;
         if (s_axi_rvalid && !s_axi_rready) held++;
@@ -760,9 +798,11 @@ module pilchard_dpl_tb;
       end
         axi_drive_point();
       end
-      s_axi_arvalid = 0;
       s_axi_rready = 1;
-      read_busy = 0;
+      if (aclk_resets == resets) begin
+        s_axi_arvalid = 0;
+        read_busy = 0;
+      end
     endtask
 
     // Single transfers
@@ -841,35 +881,61 @@ module pilchard_dpl_tb;
       clk_reset_release();
     endtask
 
+    // The master is reset with the port, so it forgets its outstanding transfers at once.
+    function void drive_aclk_reset(logic level, bit keep_ready = 0);
+      aresetn = level;
+      if (level == 1'b0) begin
+        aclk_reset_fall_aclk = aclk_count;
+        aclk_resets++;
+        axi_abort = 1;
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        s_axi_arvalid = 0;
+        if (!keep_ready) begin
+          s_axi_bready = 0;
+          s_axi_rready = 0;
+        end
+        write_busy = 0;
+        read_busy = 0;
+        debug_reads_in_flight = 0;
+        debug_writes_in_flight = 0;
+        update_solve_flag();
+      end else begin
+        aclk_reset_rise_aclk = aclk_count;
+        axi_abort = 0;
+        irq_quiet_until = aclk_count + RESET_READY_CYCLES;
+      end
+      model.reset_aclk();
+    endfunction
+
     task aclk_reset_assert();
       axi_drive_point();
-      aresetn = 0;
-      aclk_reset_fall_aclk = aclk_count;
-      axi_abort = 1;
-      s_axi_awvalid = 0;
-      s_axi_wvalid = 0;
-      s_axi_arvalid = 0;
-      s_axi_bready = 0;
-      s_axi_rready = 0;
-      debug_reads_in_flight = 0;
-      debug_writes_in_flight = 0;
-      update_solve_flag();
-      model.reset_aclk();
+      drive_aclk_reset(1'b0);
     endtask
 
     task aclk_reset_release();
       axi_drive_point();
-      aresetn = 1;
-      aclk_reset_rise_aclk = aclk_count;
-      model.reset_aclk();
-      axi_abort = 0;
-      irq_quiet_until = aclk_count + RESET_READY_CYCLES;
+      drive_aclk_reset(1'b1);
     endtask
 
     task aclk_reset_pulse(int aclk_cycles);
       aclk_reset_assert();
       wait_aclk(aclk_cycles);
       aclk_reset_release();
+    endtask
+
+    // A pulse of either reset or both, its edges a quarter cycle after clk edges: it falls after the
+    // offset-th edge from now (0 is the edge just passed) and rises width edges later. BREADY and
+    // RREADY keep their levels.
+    task async_reset_pulse(bit clk_domain, bit aclk_domain, int offset, int width);
+      repeat (offset) @(posedge clk);
+      #(period_ns / 4.0);
+      if (clk_domain) drive_clk_reset(1'b0, cycle + 1);
+      if (aclk_domain) drive_aclk_reset(1'b0, 1);
+      repeat (width) @(posedge clk);
+      #(period_ns / 4.0);
+      if (clk_domain) drive_clk_reset(1'b1, cycle + 1);
+      if (aclk_domain) drive_aclk_reset(1'b1);
     endtask
 
     // Stream control

@@ -214,6 +214,76 @@
       end
     endtask
 
+    // A reset falls one clk cycle (late) or two (early) before the aclk edge at which a transfer is
+    // first offered. That edge is the reset's first, so the port must not accept the transfer there.
+    task reset_before_offer(bit clk_domain, bit write, int address, bit late);
+      logic [31:0] value;
+      logic [1:0] response;
+      int accepted;
+      reset_case = $sformatf("%s falls %0d clk before a %s of %h is offered",
+                             clk_domain ? string'("rst_n") : string'("aresetn"), late ? 1 : 2,
+                             write ? string'("write") : string'("read"), 16'(address));
+      write_accept_cycles = {};
+      read_accept_cycles = {};
+      axi_drive_point();
+      fork
+        if (write) axi_write(address, 32'h0000_0055, 4'hF, clk_domain ? MODE_CHECK : MODE_RAW, response);
+        else axi_read(address, clk_domain ? MODE_CHECK : MODE_RAW, value, response);
+        async_reset_pulse(clk_domain, !clk_domain, late ? 3 : 2, 12);
+      join
+      if (clk_domain) begin
+        accepted = write ? write_accept_cycles[0] : read_accept_cycles[0];
+        if (accepted < clk_reset_rise) fail("transfer accepted while rst_n was low");
+      end
+      wait_aclk(8);
+      reg_check(ADDR_BUDGET);
+    endtask
+
+    // aresetn falls while a read response waits for RREADY, at both aclk phases
+    task reset_held_response(bit late);
+      logic [31:0] value;
+      logic [1:0] response;
+      reset_case = $sformatf("aresetn falls %0d clk after RVALID rose, RREADY low", late ? 1 : 2);
+      read_accept_cycles = {};
+      fork
+        axi_read(ADDR_BUDGET, MODE_RAW, value, response, 64);
+        begin
+          do @(negedge clk); while (s_axi_rvalid !== 1'b1);
+          async_reset_pulse(0, 1, late ? 1 : 2, 6);
+        end
+      join
+      wait_aclk(8);
+      reg_check(ADDR_BUDGET);
+    endtask
+
+    // An aresetn pulse of width clk cycles that falls offset clk cycles after the handshake of a
+    // read or a write of BUDGET, with RREADY and BREADY high. The monitor fails on any response
+    // that the cut transfer still gets after the release.
+    task reset_cut_transfer(bit write, int offset, int width);
+      logic [31:0] value;
+      logic [1:0] response;
+      int accepted;
+      reset_case = $sformatf("aresetn pulse %0d clk wide, falling %0d clk after a %s handshake", width, offset,
+                             write ? string'("write") : string'("read"));
+      write_accept_cycles = {};
+      read_accept_cycles = {};
+      fork
+        if (write) axi_write(ADDR_BUDGET, 32'h0000_4321, 4'hF, MODE_RAW, response);
+        else axi_read(ADDR_BUDGET, MODE_RAW, value, response);
+        begin
+          while ((write ? write_accept_cycles.size() : read_accept_cycles.size()) == 0) @(posedge clk);
+          accepted = write ? write_accept_cycles[0] : read_accept_cycles[0];
+          if (cycle != accepted) fail("testbench missed the aclk edge of the handshake");
+          async_reset_pulse(0, 1, offset, width);
+        end
+      join
+      if ((write ? write_response_cycles.size() : read_response_cycles.size()) != 0) begin
+        fail("testbench took the response before the reset, so nothing was cut");
+      end
+      wait_aclk(8);
+      reg_check(ADDR_BUDGET);
+    endtask
+
     task test_resets();
       frame_plan_t enabled;
       frame_plan_t bypassed;
@@ -366,6 +436,24 @@
       wait_deadline(9, 72, 3);
       check_solve_finished();
       reg_check(ADDR_FRAME_COUNT);
+
+      // Resets placed between clk edges, with the stream idle
+      wait_stream_idle();
+      reset_before_offer(1, 1, ADDR_SEED_HI, 1);
+      reset_before_offer(1, 1, ADDR_SEED_HI, 0);
+      reset_before_offer(1, 1, ADDR_BUDGET, 1);
+      reset_before_offer(1, 0, ADDR_ID, 1);
+      reset_before_offer(1, 0, ADDR_ID, 0);
+      reset_before_offer(0, 1, ADDR_BUDGET, 1);
+      reset_before_offer(0, 0, ADDR_ID, 0);
+      reset_held_response(1);
+      reset_held_response(0);
+      for (int write = 0; write < 2; write++) begin
+        for (int offset = 0; offset <= 7; offset++) begin
+          for (int width = 1; width <= 4; width++) reset_cut_transfer(write, offset, width);
+        end
+      end
+      reset_case = "";
     endtask
 
     // Register map, then bypass and enable changes
