@@ -38,6 +38,9 @@
 //   results: result_bank, result_scale, result_cols, result_rows (grid of the result), atten_valid,
 //   passes_done, pass_scale[1..32], pass_total[1..32]
 //
+// y saturates at 2047 as the device's does, so the solve and deadline lines, which reach line
+// 2102, are found from line_count, a count of the frame's line starts that saturates at 4095.
+//
 // pixel_in converts a pixel, and steps the automaton unless the output is blanked, when the pixel
 // enters. A seed write or a mode change is therefore mirrored at the cycle its first affected pixel
 // enters. A solve runs at once when it starts (trigger line or SOLVE_START), so results are
@@ -379,6 +382,7 @@ package pdl_model_pkg;
     logic        blank;
     int          x;
     int          y;
+    int          line_count;
     logic [31:0] frame_count;
     logic        size_error_seen;
     longint      segment_current;
@@ -498,6 +502,7 @@ package pdl_model_pkg;
       blank = 1;
       x = 0;
       y = 0;
+      line_count = 0;
       frame_count = 0;
       size_error_seen = 0;
       segment_current = 0;
@@ -826,14 +831,14 @@ package pdl_model_pkg;
       read_bank(result_bank, latched_atten);
     endfunction
 
-    // At a line start that advanced y
+    // At a line start that advanced line_count
     function void line_events(inout pdl_model_pixel_t events);
       if (!frame_valid) return;
-      if (cfg.enable && cfg.deadline_line > cfg.solve_line && y == cfg.height + cfg.solve_line - 1) begin
+      if (cfg.enable && cfg.deadline_line > cfg.solve_line && line_count == cfg.height + cfg.solve_line - 1) begin
         events.solve_start = 1;
         events.solve_done = run_solve(cfg);
       end
-      if (y == cfg.height + cfg.deadline_line - 1) deadline(events);
+      if (line_count == cfg.height + cfg.deadline_line - 1) deadline(events);
     endfunction
 
     // Accumulator
@@ -912,10 +917,12 @@ package pdl_model_pkg;
         frame_start(result);
         x = 0;
         y = 0;
+        line_count = 0;
       end else if (line_start) begin
         x = 0;
-        if (y < 2047) begin
-          y++;
+        if (y < 2047) y++;
+        if (line_count < 4095) begin
+          line_count++;
           line_events(result);
         end
       end else if (x < 4095) begin

@@ -1120,22 +1120,100 @@
       clear_status();
     endtask
 
-    // Full-height narrow frames: vertical blends, the bottom rows, dark ramps
+    // Short lines up to the solve line, three long lines that hold the solve, then short lines
+    // to the deadline line, which ends the frame
+    function frame_plan_t late_frame(frame_plan_t base, int height, int solve_line, int deadline_line);
+      frame_plan_t late = base;
+      late.active_lines = height + solve_line - 1;
+      late.lines = height + deadline_line;
+      late.blank_cycles = '{10000, 10000, 10000, base.line_cycles};
+      return late;
+    endfunction
+
+    // SOLVE_BUSY in the middle of a line. The model sets SOLVE_DONE as the solve starts, so the
+    // rest of STATUS is not compared here.
+    task check_solve_busy(int serial, int line, bit busy);
+      logic [31:0] value;
+      logic [1:0] response;
+      wait_line(serial, line);
+      wait_cycles(32);
+      axi_read(ADDR_STATUS, MODE_RAW, value, response);
+      if (value[8] !== busy) begin
+        fail($sformatf("SOLVE_BUSY %b in frame %0d line %0d, expected %b", value[8], serial, line, busy));
+      end
+    endtask
+
+    // The automatic solve starts on line HEIGHT + SOLVE_LINE - 1 and completes. Its end is
+    // found from frame_irq, because polling STATUS for 23,000 cycles slows the run.
+    task check_solve_on_line(int serial, int height, int solve_line);
+      int start_line = height + solve_line - 1;
+      int own_cycles;
+      logic [31:0] busy_cycles;
+      logic [1:0] response;
+      reg_write(ADDR_IRQ_ENABLE, 32'h2);
+      check_solve_busy(serial, start_line - 1, 0);
+      check_solve_busy(serial, start_line, 1);
+      do axi_sample_point(); while (frame_irq !== 1'b1 && cycle - last_trigger_cycle < 40000);
+      own_cycles = cycle - last_trigger_cycle;
+      wait_solve_idle();
+      check_solve_finished();
+      reg_write(ADDR_IRQ_ENABLE, 0);
+      axi_read(ADDR_SOLVE_CYCLES, MODE_RAW, busy_cycles, response);
+      if (int'(busy_cycles) <= 0 || int'(busy_cycles) > own_cycles || own_cycles - int'(busy_cycles) > 16) begin
+        fail($sformatf("SOLVE_CYCLES %0d against %0d cycles from the solve line to frame_irq", busy_cycles,
+                       own_cycles));
+      end
+      $display("frame %0d: solve from line %0d, %0d cycles (%0d seen)", serial, start_line, busy_cycles, own_cycles);
+    endtask
+
+    // The model took a limiting result at the deadline line, so the frame's pixels show whether the
+    // device took it too.
+    task check_result_taken(int serial);
+      wait_frame_start(serial);
+      wait_cycles(1);
+      if (!model.frame_gain_valid || model.gain_at(0, 0) >= 16'(UNITY)) begin
+        fail($sformatf("testbench expected frame %0d to take a limiting result", serial));
+      end
+      $display("frame %0d: took the result at the last deadline line, gain %0d at (0, 0)", serial,
+               model.gain_at(0, 0));
+    endtask
+
+    // Full-height narrow frames: vertical blends, the bottom rows, dark ramps, and solve and
+    // deadline lines past line 2047, where y saturates
     task test_tall();
       frame_plan_t tall;
-      frame_plan_t tall_end;
-      cycle_limit = 600000;
+      frame_plan_t deadline_late;
+      frame_plan_t solve_late;
+      frame_plan_t top_rows;
+      cycle_limit = 750000;
       start_up();
       load_curves();
       tall = frame(64, 1848, 4, 10000, PATTERN_TALL);
       tall.line_cycles = 96;
-      tall_end = tall;
-      for (int i = 0; i < 4; i++) tall_end.blank_cycles[i] = 96;
+      deadline_late = late_frame(tall, 1848, 150, 210);
+      solve_late = late_frame(tall, 1848, 201, 206);
+      top_rows = tall;
+      top_rows.lines = 64;
       program_frame(64, 1848, 1, 4);
       set_budget(tall, 64, 1848, 60);
       reg_write(ADDR_CONTROL, 1);
       queue_frame(tall);
-      queue_frame(tall_end);
+      queue_frame(deadline_late);
+      queue_frame(solve_late);
+      queue_frame(top_rows);
       wait_deadline(0, 1848, 4);
       check_solve_finished();
+
+      // frame 1: solve on line 1997, deadline on line 2057
+      reg_write(ADDR_SOLVE_LINE, 150);
+      reg_write(ADDR_DEADLINE_LINE, 210);
+      check_result_taken(1);
+      check_solve_on_line(1, 1848, 150);
+
+      // frame 2: solve on line 2048, deadline on line 2053
+      reg_write(ADDR_SOLVE_LINE, 201);
+      reg_write(ADDR_DEADLINE_LINE, 206);
+      check_result_taken(2);
+      check_solve_on_line(2, 1848, 201);
+      check_result_taken(3);
     endtask

@@ -548,7 +548,7 @@ module model_tb;
     check(model.power_word[0][192][63:0] == {32'(current * 384), 32'(luma * 384)}, "partial sums of column 0");
   endtask
 
-  // One frame, returning the number of solve starts and the lines of the last start and deadline
+  // One frame, returning the number of solve starts and the stream lines of the last start and deadline
   function automatic int run_frame(pdl_model model, int width, int height, int lines, output int solve_at,
                                    output int deadline_at);
     pdl_model_pixel_t result;
@@ -560,9 +560,9 @@ module model_tb;
         result = model.pixel_in(30'h2AAAAAAA, line < height && x < width, x == 0, x == 0 && line == 0);
         if (result.solve_start) begin
           starts++;
-          solve_at = result.y;
+          solve_at = line;
         end
-        if (result.deadline) deadline_at = result.y;
+        if (result.deadline) deadline_at = line;
       end
     end
     return starts;
@@ -588,12 +588,27 @@ module model_tb;
     void'(run_frame(model, 64, 20, 30, solve_at, deadline_at));
     check(solve_at == 24 && deadline_at == 25 && model.passes_done == 32, "DEADLINE_LINE > SOLVE_LINE, solve");
 
-    // triggers past the saturated line counter
+    // trigger lines past line 2047, where y saturates
     void'(model.write('h014, 1848));
     void'(model.write('h018, 200));
     void'(model.write('h01C, 255));
     check(run_frame(model, 64, 4, 2100, solve_at, deadline_at) == 1 && solve_at == 2047 && deadline_at == -1,
-          "solve at line 2047 once, deadline beyond the counter never comes");
+          "solve at line 2047 once, no deadline in a frame that ends before line 2102");
+    void'(model.write('h018, 150));
+    void'(model.write('h01C, 210));
+    check(run_frame(model, 64, 4, 2058, solve_at, deadline_at) == 1 && solve_at == 1997 && deadline_at == 2057,
+          "solve at line 1997, deadline at line 2057");
+    void'(model.write('h018, 201));
+    void'(model.write('h01C, 255));
+    check(run_frame(model, 64, 4, 2103, solve_at, deadline_at) == 1 && solve_at == 2048 && deadline_at == 2102,
+          "solve at line 2048, deadline at line 2102");
+    check(model.y == 2047 && model.line_count == 2102, "y saturated at 2047, line starts counted on");
+
+    // The line count saturates, so a frame longer than 4096 lines triggers once.
+    void'(model.write('h018, 150));
+    void'(model.write('h01C, 210));
+    check(run_frame(model, 64, 4, 4096 + 2058, solve_at, deadline_at) == 1 && solve_at == 1997
+          && deadline_at == 2057 && model.line_count == 4095, "one solve and one deadline in a frame of 6,154 lines");
   endtask
 
   // Acceptance rules that depend on the solve and the stream
