@@ -124,9 +124,10 @@ if {$mode eq "flow"} {
 }
 
 # Resets
-# rst_n and aresetn are asserted asynchronously and reach only the first
-# stages of their synchronizers. Their delay to those stages is bounded to one
-# clk period and has no hold requirement.
+# rst_n and aresetn are asserted asynchronously and reach only the set pins
+# of their synchronizers' flops: rst_n in both domains, aresetn in aclk's.
+# Their delay to those pins is bounded to one clk period and has no hold
+# requirement.
 set_max_delay 946.9 -ignore_clock_latency -from $reset_ports
 # The assertion of an asynchronous reset has no hold relation to any clock.
 set_false_path -hold -from $reset_ports

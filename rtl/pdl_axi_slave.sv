@@ -7,6 +7,8 @@
 module pdl_axi_slave (
   input  logic        aclk,
   input  logic        arst,
+  input  logic        arst_sync,
+  input  logic        rst_sync,
 
   input  logic [15:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -59,10 +61,20 @@ module pdl_axi_slave (
   logic        write_done;
   logic        read_done;
 
-  // ready only from registers, so no input reaches an output in one cycle
-  assign s_axi_awready = port_enable & ~arst & ~aw_held;
-  assign s_axi_wready = port_enable & ~arst & ~w_held;
-  assign s_axi_arready = port_enable & ~arst & ~ar_held;
+  logic        bvalid;
+  logic        rvalid;
+  logic        port_reset;
+
+  // Ready only from registers, so no input reaches an output in one cycle. The
+  // synchronizers' last stages are set as a reset is asserted, a cycle before
+  // arst, so the readies and response valids fall at once and a response cut by
+  // a short aresetn pulse is never shown after it.
+  assign port_reset = arst_sync | rst_sync;
+  assign s_axi_awready = port_enable & ~arst & ~port_reset & ~aw_held;
+  assign s_axi_wready = port_enable & ~arst & ~port_reset & ~w_held;
+  assign s_axi_arready = port_enable & ~arst & ~port_reset & ~ar_held;
+  assign s_axi_bvalid = bvalid & ~arst_sync;
+  assign s_axi_rvalid = rvalid & ~arst_sync;
 
   assign write_waiting = aw_held & w_held & ~write_issued;
   assign read_waiting = ar_held & ~read_issued;
@@ -165,18 +177,18 @@ module pdl_axi_slave (
   // responses
   always_ff @(posedge aclk) begin
     if (arst) begin
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
     end else begin
       if (resp_valid & bus_busy & req_write) begin
-        s_axi_bvalid <= 1'b1;
+        bvalid <= 1'b1;
       end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
+        bvalid <= 1'b0;
       end
       if (resp_valid & bus_busy & ~req_write) begin
-        s_axi_rvalid <= 1'b1;
+        rvalid <= 1'b1;
       end else if (s_axi_rready) begin
-        s_axi_rvalid <= 1'b0;
+        rvalid <= 1'b0;
       end
     end
   end

@@ -61,6 +61,15 @@ module pilchard_dpl
     .reset         (arst_sync)
   );
 
+  // rst_n in the aclk domain, so that the AXI readies fall as it is asserted
+  logic rst_aclk_sync;
+
+  pdl_reset_sync u_rst_aclk_sync (
+    .clk           (aclk),
+    .reset_n_async (rst_n),
+    .reset         (rst_aclk_sync)
+  );
+
   // Every unit takes its reset from its own register, so that the tool can
   // place each copy near its unit instead of buffering one wide net.
   logic rst_frame_timing;
@@ -101,6 +110,8 @@ module pilchard_dpl
   pdl_axi_slave u_axi_slave (
     .aclk          (aclk),
     .arst          (arst_axi),
+    .arst_sync     (arst_sync),
+    .rst_sync      (rst_aclk_sync),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

@@ -35,12 +35,13 @@ stage = "layout"
 reason = "scan flops replace the plain flops at the floorplan and the chains are stitched after placement"
 
 # Resets are asserted asynchronously and released through a two-flop
-# synchronizer in their own domain.
+# synchronizer in their own domain. rst_n has a second one in the aclk domain,
+# whose output holds the AXI readies low.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "each reset passes pdl_reset_sync in its own clock domain"
+reason = "each reset passes pdl_reset_sync in its own clock domain, and rst_n also in the aclk domain for the AXI readies"
 
 [[crossing]]
 scheme = "other"
