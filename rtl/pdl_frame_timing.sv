@@ -104,8 +104,34 @@ module pdl_frame_timing
   assign solve_allowed = cfg.enable & (cfg.deadline_line > cfg.solve_line);
   assign solve_target = {1'b0, cfg.height} + {4'd0, cfg.solve_line} - 12'd1;
   assign deadline_target = {1'b0, cfg.height} + {4'd0, cfg.deadline_line} - 12'd1;
-  assign solve_line_start = y_steps & ({1'b0, y_next} == solve_target);
-  assign deadline_line_start = y_steps & ({1'b0, y_next} == deadline_target);
+
+  // The trigger lines reach line 2102, past the saturating y, so line starts
+  // are counted again in 12 bits for them.
+  logic [11:0] line_count;
+  logic [11:0] line_count_next;
+  logic        line_steps;
+
+  assign line_steps = s1_line_start & ~s1_frame_start & (line_count != 12'd4095);
+  assign solve_line_start = line_steps & (line_count_next == solve_target);
+  assign deadline_line_start = line_steps & (line_count_next == deadline_target);
+
+  always_comb begin
+    if (s1_frame_start) begin
+      line_count_next = 12'd0;
+    end else if (line_steps) begin
+      line_count_next = line_count + 12'd1;
+    end else begin
+      line_count_next = line_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_count <= 12'd4095;
+    end else begin
+      line_count <= line_count_next;
+    end
+  end
 
   // These flags are compared with the configuration of the cycle before the pixel reaches
   // stage 2. Only the frame-start pixel sees the previous frame's values there, and it sits
