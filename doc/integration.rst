@@ -151,7 +151,8 @@ transfer at a time is fine. The port is timed with 1,000 ps each way on
 
 The master must be reset together with ``aresetn``. An ``aclk`` reset loses a
 transfer in flight and leaves the port idle with ready low, so a master that
-kept waiting for the response would hang.
+kept waiting for the response would hang. The lost transfer may or may not take
+effect, and nothing of it acts once the port takes transfers again.
 
 SLVERR is a normal answer and software must check it. It is returned for a
 table write while the table's reader is busy, for a debug access or a

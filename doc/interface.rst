@@ -74,10 +74,10 @@ Offset  Name                  Access  Reset           Contents
 0x014   ``ACTIVE_HEIGHT``     RW      1848            Bits 10 to 0, see below
 0x018   ``SOLVE_LINE``        RW      1               Bits 7 to 0, line starts after the last active
                                                       line at which the solve starts (a write of 0
-                                                      stores 1)
+                                                      to bits 7 to 0 stores 1)
 0x01C   ``DEADLINE_LINE``     RW      17              Bits 7 to 0, line starts after the last active
                                                       line at which an unfinished solve aborts (a
-                                                      write of 0 stores 1)
+                                                      write of 0 to bits 7 to 0 stores 1)
 0x020   ``BUDGET``            RW      0xFFFFFFFF      Current budget, units of the record's ``C20``
 0x024   ``CURRENT_WEIGHTS``   RW      0x00404040      ``WB`` 23:16, ``WG`` 15:8, ``WR`` 7:0
 0x028   ``LUMA_WEIGHTS``      RW      0x0013B736      ``KB`` 23:16, ``KG`` 15:8, ``KR`` 7:0
@@ -122,6 +122,9 @@ value to the range 1 to 1848. The clamp applies to the whole 32-bit value
 after merging ``WSTRB``, so a write of 4096 to ``ACTIVE_WIDTH`` gives 2960. The registers read back the clamped value, so
 they are never larger than the panel.
 
+Software changes the size in bypass. In the first frame after a change while
+enabled, tiles outside the previous grid take whatever the result bank holds.
+
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -140,11 +143,12 @@ Bit    Name              Meaning
 =====  ================  =================================================================
 
 Bits 3 to 0 are cleared by writing 1. When a write of 1 and a new event meet in
-the same ``aclk`` cycle, the event wins and the bit stays set. ``frame_irq`` is
-a level, high while any bit of ``STATUS[3:0] & IRQ_ENABLE[3:0]`` is set, and
-it is driven by a register in the ``aclk`` domain. Each event sets its bit
-exactly once, whatever the phase of the stream against ``aclk``, so a stream
-of ``n`` frames sets ``FRAME`` ``n`` times.
+the same ``aclk`` cycle, the event wins and the bit stays set. A ``clk`` reset
+leaves bits 3 to 0 as they are. ``frame_irq`` is a level, high while any bit
+of ``STATUS[3:0] & IRQ_ENABLE[3:0]`` is set, and it is driven by a register in
+the ``aclk`` domain. Each event sets its bit exactly once, whatever the phase
+of the stream against ``aclk``, so a stream of ``n`` frames sets ``FRAME``
+``n`` times.
 
 Software solve
 ~~~~~~~~~~~~~~
@@ -160,12 +164,14 @@ Tables
 
 A table write is accepted only while its reader is idle: while no solve is
 running and either the committed mode is bypass or the stream is in vertical
-blank. Otherwise it gets SLVERR and the table keeps its value. Table reads
-are always accepted. The write takes effect in the ``clk`` domain in one
-cycle, so a pixel or a pass sees either the whole old entry or the whole new
-one. Software that rewrites a whole curve in vertical blank must finish before
-the next frame start, or the frame is converted with a mix of old and new
-entries.
+blank. Otherwise it gets SLVERR and the table keeps its value. An access with
+a ``clk``-domain part is judged when that part runs: 4 ``clk`` cycles after its
+handshake on an idle port, 7 for a table write, and later behind another
+access. Table reads are always accepted. The write takes effect in the
+``clk`` domain in one cycle, so a pixel or a pass sees either the whole old
+entry or the whole new one. Software that rewrites a whole curve in vertical
+blank must finish before the next frame start, or the frame is converted with
+a mix of old and new entries.
 
 Debug windows
 ~~~~~~~~~~~~~
@@ -182,10 +188,12 @@ partial sums of the accumulator.
 A debug access is accepted only while the committed mode is bypass and no
 solve is running. Otherwise it gets SLVERR and the SRAM is not touched. A
 debug write reads the SRAM word, replaces the lane (with ``WSTRB``) and writes
-the word back. While a debug access is in flight, a software solve start gets
-SLVERR, and a frame start that would commit ``ENABLE`` from 0 to 1 keeps the
-block in bypass for that frame, so the access always completes. The same
-holds for a software solve in progress.
+the word back. A debug access is in flight from its address handshake until its
+response is raised, whether or not the master has taken it. While a debug
+access is in flight, a software solve start gets SLVERR, and a frame start
+that would commit ``ENABLE`` from 0 to 1 keeps the block in bypass for that
+frame, so the access always completes. The same holds for a software solve in
+progress.
 
 Requests that meet
 ------------------
@@ -208,7 +216,10 @@ Register write and frame start, same cycle              The write is committed a
                                                         loaded in place of that step
 ``clk`` reset during an accepted read or write          The transfer completes with SLVERR
 ``aclk`` reset during a transfer                        The transfer is lost and the port idles with
-                                                        ready low; the master must reset too
+                                                        ready low; the master must reset too. The
+                                                        lost transfer may or may not take effect,
+                                                        and nothing of it acts once the port takes
+                                                        transfers again
 Either reset asserted                                   ``AWREADY``, ``WREADY`` and ``ARREADY`` low
 AXI strobe against the ``aclk`` phase                   Every ``aclk`` strobe acts exactly once in the
                                                         ``clk`` domain

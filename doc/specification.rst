@@ -60,7 +60,9 @@ window and low elsewhere.
 We count the position of each pixel from these two signals. The column ``x``
 is 0 on a line start and increments on every clock cycle (it saturates at
 4095). The line ``y`` is 0 on a frame start and increments on each line start that
-is not a frame start (it saturates at 2047). The active window is ``x < WIDTH`` and
+is not a frame start (it saturates at 2047). The solve and deadline lines can
+lie past line 2047 (up to line 2102), so they are found by a second count of
+line starts that saturates at 4095. The active window is ``x < WIDTH`` and
 ``y < HEIGHT``, with ``WIDTH`` and ``HEIGHT`` the committed register values.
 The accumulator and the gain prefetch follow the window, not data enable, so a
 stream larger than the registers never reaches the SRAMs.
@@ -350,21 +352,24 @@ counts the cycles during which a solve is busy. It restarts from zero when a
 solve starts and holds the count of the last solve after it ends or is
 aborted.
 
-=======  ===============  ===============  =======================
-LANES    Words per cycle  Cycles per pass  Full-size solve, cycles
-=======  ===============  ===============  =======================
-2        1/2              696              about 23,600
-4        1                348              about 12,400
-8        2                174              about 6,800
-=======  ===============  ===============  =======================
+A pass skips the divider when its total is 0 or within ``BUDGET``, so the
+length of a solve depends on the data.
+
+=======  ===============  ===============  =================  =======================
+LANES    Words per cycle  Cycles per pass  Pass that divides  Full-size solve, cycles
+=======  ===============  ===============  =================  =======================
+2        1/2              24 ROWS + 18     24 ROWS + 32       22,848 to 23,296
+4        1                12 ROWS + 19     12 ROWS + 33       11,744 to 12,192
+8        2                6 ROWS + 20      6 ROWS + 34        6,208 to 6,656
+=======  ===============  ===============  =================  =======================
 
 The block is built with ``LANES = 2``. A lane came out at about 10,000
 logic cells in the first synthesis, three times the plan's estimate, because
 each tile takes seven pipelined multiplies. The plan's rule (the lane count
 whose netlist lies nearest 50,000 logic cells) then picks two lanes, which give
 about 70,000 logic cells, and the planned size is corrected to that. A full-size
-solve takes 23,296 cycles from a cold start, less than half of the 51,200
-cycles of the free lines.
+solve takes at most 23,296 cycles, less than half of the 51,200 cycles of
+the free lines.
 
 Gain
 ----
@@ -431,8 +436,10 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
 is asserted asynchronously and released through a two-flop synchronizer in its
-own domain. Every reset inside the block is synchronous. Only control state is
-reset, and tables and data registers are not. Each clock gate in front of
+own domain, and ``rst_n`` passes a second one in the ``aclk`` domain for the AXI
+port. Only the synchronizer flops are set asynchronously. Every other register
+is reset synchronously, from its domain's synchronizer through one register of
+its unit. Only control state is reset, and tables and data registers are not. Each clock gate in front of
 reset state has its enable ORed with its domain's synchronized reset, so the
 gated flops see clock edges while reset is asserted. The gates of the table
 knots are the exception, because the tables hold no reset state and must keep
@@ -451,9 +458,12 @@ until the next frame start, and reloads the dither seed. A reset of the
 commits at the next frame start. The tables keep their contents through either
 reset.
 
-While either domain is in reset the AXI port holds its ready signals low. A
-transfer already accepted whose ``clk``-side part meets a ``clk`` reset
-completes with SLVERR.
+The AXI ready signals are gated by the synchronizer outputs, so they are low
+from the assertion of either reset until the port takes transfers again.
+``BVALID`` and ``RVALID`` are gated by the ``aresetn`` synchronizer alike, so
+they are low while ``aresetn`` is asserted, and a transfer cut by ``aresetn`` is
+never answered after its release. A transfer already accepted whose
+``clk``-side part meets a ``clk`` reset completes with SLVERR.
 
 Clock domains
 -------------
