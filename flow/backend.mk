@@ -6,7 +6,7 @@ VIEWS := $(BUILD)/views
 .PHONY: cts grt route eco recover finish gds views check-views
 
 # Stage inputs by content
-$(BUILD)/sums/cts: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_cells.tcl flow/clock_balance.tcl \
+$(BUILD)/sums/cts: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_cells.tcl flow/clock_balance.tcl flow/clock_routes.tcl \
 		flow/scan_stitch.tcl flow/load.tcl $(CONSTRAINTS) $(SETTINGS) FORCE
 	$(checksum)
 

@@ -181,6 +181,9 @@ proc hoist_late_leaves {groups target limit} {
       continue
     }
     set upper [[clock_input $parent] getNet]
+    if {[llength [$upper getBTerms]]} {
+      continue
+    }
     $input disconnect
     $input connect $upper
     incr count

@@ -148,11 +148,11 @@ proc nearest_site {inst x y} {
 # Where a clock cell should stand
 # Clock gates and leaf buffers stand at the middle of their loads. A buffer
 # above the leaves keeps the tree builder's place unless that lies more than
-# 20 um from its loads. The SRAM branch and port delay buffers stay where
-# their makers put them.
+# 20 um from its loads. The SRAM branch, port and port delay buffers stay
+# where their makers put them.
 proc clock_target {inst} {
   set master [[$inst getMaster] getName]
-  if {[regexp {clock_tap_buffer|_delay_buffer_} [$inst getName]]} {
+  if {[regexp {clock_tap_buffer|_delay_buffer_|_port_buffer$} [$inst getName]]} {
     return [$inst getLocation]
   }
   set middle [load_middle $inst]

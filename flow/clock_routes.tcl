@@ -1,5 +1,28 @@
 # Balance steps used on global-route parasitics
 
+# Root of a clock tree
+# Each clock port drives only its port buffer, so the tree and its delay
+# buffers hang on that buffer's output.
+proc clock_root_net {clock} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst ${clock}_port_buffer]
+  if {$buffer eq "NULL"} {
+    return [[$block findBTerm $clock] getNet]
+  }
+  return [[$buffer findITerm Y] getNet]
+}
+
+# Loads of a clock tree's root, its driver left out
+proc clock_root_loads {clock} {
+  set loads {}
+  foreach iterm [[clock_root_net $clock] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # Late clock gates sized up
 # The gates come from synthesis as ICGx1. Where the tree builder hangs a
 # gated tree's first buffers far from its gate, that gate's own stage took
@@ -59,8 +82,8 @@ proc delay_clock_root {clock master count} {
     while {[$block findInst ${clock}_delay_buffer_$index] ne "NULL"} {
       incr index
     }
-    set port_net [[$block findBTerm $clock] getNet]
-    set loads [$port_net getITerms]
+    set port_net [clock_root_net $clock]
+    set loads [clock_root_loads $clock]
     set buffer [odb::dbInst_create $block $master ${clock}_delay_buffer_$index]
     set net [odb::dbNet_create $block ${clock}_delay_$index]
     $net setSigType CLOCK

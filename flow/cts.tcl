@@ -19,6 +19,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # neighbours (run 007: the accumulator's registers 50 ps behind the mean).
 # Each gate goes to the free site nearest the middle of its registers.
 source flow/clock_cells.tcl
+source flow/clock_routes.tcl
 set clock_report $::env(REPORTS_DIR)/4_cts_clock_cells.txt
 file delete -force $clock_report
 utl::info FLW 524 "[split_wide_gates 120 $clock_report] clock gates added by region"
@@ -49,6 +50,31 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# Port buffers
+# The constraints drive every input, clk and aclk too, through the same small
+# cell. Each clock port therefore drives one BUFx12 at its pin, so that this
+# cell delays both clocks alike and the balance below holds for edges aligned
+# at the pins. With the port on the tree's root instead, it delayed the far
+# larger clk root about 25 ps more than aclk's at SS.
+set core_bottom [[$block getCoreArea] yMin]
+foreach clock {clk aclk} {
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set loads [$port_net getITerms]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt] ${clock}_port_buffer]
+  set net [odb::dbNet_create $block ${clock}_root]
+  $net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] $core_bottom
+  $buffer setPlacementStatus PLACED
+}
 
 # Clock buffers beside their loads
 # The tree builder moves the clock gates to its own places, off the sites,
@@ -128,6 +154,9 @@ foreach {pin root} $sram_clocks {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
+          if {[llength [$net getBTerms]]} {
+            continue
+          }
           set arrival [sta::pin_property [get_pins [$inst getName]/A] arrival_max_rise]
           lappend taps $net $arrival {*}[$inst getLocation]
         }
@@ -181,8 +210,8 @@ estimate_parasitics -placement
 # until the gap is less than half a buffer's delay.
 proc add_clock_delay {clock master index} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm $clock] getNet]
-  set loads [$port_net getITerms]
+  set port_net [clock_root_net $clock]
+  set loads [clock_root_loads $clock]
   set buffer [odb::dbInst_create $block $master ${clock}_delay_buffer_$index]
   set net [odb::dbNet_create $block ${clock}_delay_$index]
   $net setSigType CLOCK

@@ -90,15 +90,16 @@ utl::info FLW 730 [format "clk registers from %.1f to %.1f ps at slow, target %.
 # 22 ps at SS) by buffers added at aclk's root or taken from it.
 proc remove_root_buffers {clock count} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm $clock] getNet]
+  set port_net [clock_root_net $clock]
   for {set removed 0} {$removed < $count} {incr removed} {
     set buffer ""
-    foreach iterm [$port_net getITerms] {
+    set root_loads [clock_root_loads $clock]
+    foreach iterm $root_loads {
       if {[string match ${clock}_delay_buffer_* [[$iterm getInst] getName]]} {
         set buffer [$iterm getInst]
       }
     }
-    if {$buffer eq "" || [llength [$port_net getITerms]] != 1} {
+    if {$buffer eq "" || [llength $root_loads] != 1} {
       break
     }
     set net [[$buffer findITerm Y] getNet]

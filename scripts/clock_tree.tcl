@@ -71,8 +71,7 @@ set block [ord::get_db_block]
 
 # Clocks and parasitics
 # The functional constraints give the clocks, the derates and the driving
-# cell of the clock ports, which delays the larger clk root more than the
-# aclk one (about 25 ps at SS).
+# cell of the clock ports.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc [file join [file dirname [info script]] .. constraints pilchard_dpl.sdc]
@@ -160,6 +159,34 @@ if {[info exists mean(clk)] && [info exists mean(aclk)]} {
   judge [expr {abs($balance) <= $::env(MAX_BALANCE_PS)}] \
     [format "aclk mean insertion delay %+.1f ps from clk's, at most %s apart" $balance $::env(MAX_BALANCE_PS)]
 }
+
+# Balance from the pins
+# The constraints put the same cell on each clock port, so the balance above
+# holds for edges aligned at the pins only where that cell delays both ports
+# alike. Each port's delay to its loads is taken off its mean.
+foreach name {clk aclk} {
+  set delays {}
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[catch {get_property [get_pins [list $pin_name]] arrival_max_rise} delay] || $delay eq ""} {
+      judge 0 "$name port load $pin_name has no arrival"
+      continue
+    }
+    lappend delays $delay
+  }
+  if {[llength $delays] == 0} {
+    judge 0 "$name port drives nothing that is timed"
+    continue
+  }
+  set drive($name) [tcl::mathfunc::max {*}$delays]
+  puts [format "%s port to its %d load(s): %.1f ps" $name [llength $delays] $drive($name)]
+}
+if {[info exists mean(clk)] && [info exists mean(aclk)] && [info exists drive(clk)] && [info exists drive(aclk)]} {
+  set balance [expr {($mean(aclk) - $drive(aclk)) - ($mean(clk) - $drive(clk))}]
+  judge [expr {abs($balance) <= $::env(MAX_BALANCE_PS)}] \
+    [format "aclk mean %+.1f ps from clk's with edges aligned at the pins, at most %s apart" $balance $::env(MAX_BALANCE_PS)]
+}
+
 if {[info exists ::env(MAX_LATENCY_PS)]} {
   foreach name {clk aclk} {
     if {[info exists maximum($name)]} {
