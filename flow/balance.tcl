@@ -39,7 +39,10 @@ foreach inst [clock_cells] {
 }
 proc global_route_estimate {} {
   place_clock_cells ""
-  global_route -end_incremental
+  # An estimate between two edits of the balance may overflow where a later
+  # round clears it (run 014: one estimate in twelve), so congestion is allowed
+  # here. The incremental route that ends the stage allows none.
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
