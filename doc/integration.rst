@@ -73,23 +73,28 @@ block, because any skew between them adds to every crossing path. The
 block's constraints carry an uncertainty of 28 ps for setup and 8 ps for hold.
 The block has no asynchronous clock.
 
-The routed block's trees, from the clock ports to the register clock pins
-(own ``clock-tree`` check, run 012, with the functional constraints and the
-input driver on the clock ports):
+Each clock port drives a single BUFx12 next to its pin, so the two pins
+present the same load and a driver at the parent delays both alike. The
+routed block's trees, from the clock pins to the register clock pins (own
+``clock-tree`` check, run 014, commit afa5637, with the functional
+constraints and the input driver on the clock ports):
 
 =========  =========  ==================  ==================
 Clock      Corner     Mean insertion      Register spread
 =========  =========  ==================  ==================
-``clk``    SS         466.4 ps            444.4 to 491.6 ps
-``aclk``   SS         459.1 ps            455.2 to 466.5 ps
-``clk``    FF         266.3 ps            249.9 to 284.7 ps
-``aclk``   FF         264.9 ps            261.3 to 271.1 ps
+``clk``    SS         431.1 ps            410.0 to 445.7 ps
+``aclk``   SS         420.7 ps            416.2 to 427.2 ps
+``clk``    FF         253.6 ps            242.0 to 267.9 ps
+``aclk``   FF         245.4 ps            242.1 to 250.6 ps
 =========  =========  ==================  ==================
 
-The ``aclk`` mean lies 7.4 ps before the ``clk`` mean at SS, so the parent
-must deliver the two clock edges to the block's pins aligned. The SRAM clock
-pins are clocked 95 to 131 ps ahead of the ``clk`` registers' mean at SS on
-purpose, to give their address and data hold.
+The driver on each clock pin adds 5.4 ps at SS and 2.8 ps at FF to both
+trees, so the ``aclk`` mean lies 10.4 ps before the ``clk`` mean at SS and
+8.2 ps at FF for edges aligned at the pins. The parent must deliver the two
+clock edges to the block's pins aligned; any skew between them adds to
+every crossing path. The SRAM clock pins are clocked 81 to 106 ps ahead of
+the ``clk`` registers' mean at SS on purpose, to give their address and
+data hold.
 
 Resets
 ------
@@ -267,10 +272,12 @@ limit is a static IR drop of 3% per rail from those pins to its cells, taking
 each 256x64 SRAM at 3 mW and each 256x128 at 5 mW. The drop of
 the parent's grid down to the M9 pins comes on top of that, because drops add,
 so the chip's IR budget must be shared out and the parent level must keep its
-own share. On the sustained workload the routed block draws 58.7 mW at TT (39.9 mW of
-it in the SRAMs, an estimate, and 6.3 mW in the clock network), and its own
+own share. On the sustained workload the routed block draws 60.0 mW at TT (39.9 mW of
+it in the SRAMs, an estimate, and 7.7 mW in the clock network), and its own
 static drop from the M9 pins is 0.58% (4.1 mV), which leaves most of the 3%
-for the parent's grid (sign-off ``power`` and ``ir``, run 011).
+for the parent's grid (sign-off ``power`` and ``ir``, and
+``scripts/clock_power.tcl`` with the workload activity, run 014, commit
+afa5637).
 
 The block stays powered in always-on display, so its leakage counts in
 standby. After closure, cells with setup margin were swapped to a higher Vt
@@ -279,15 +286,15 @@ rerouting).
 
 Standard cells with a logic function by Vt, and leakage at TT (own
 ``vt-census`` check on the same routed database before and after the
-recovery, run 011):
+recovery, run 014, commit afa5637):
 
 ========  ================  ================  =================  =================
 Vt        Cells before      Cells after       Leakage before     Leakage after
 ========  ================  ================  =================  =================
-SLVT      13,431 (16.6%)    1,281 (1.6%)      135.82 uW          13.33 uW
-LVT       18,558 (22.9%)    4,953 (6.1%)      42.33 uW           7.67 uW
-RVT       49,146 (60.6%)    74,901 (92.3%)    3.69 uW            8.51 uW
-Logic                                         181.83 uW          29.51 uW
+SLVT      13,891 (16.9%)    1,104 (1.3%)      141.17 uW          11.22 uW
+LVT       19,681 (23.9%)    6,643 (8.1%)      42.65 uW           11.18 uW
+RVT       48,635 (59.2%)    74,460 (90.6%)    3.61 uW            8.18 uW
+Logic                                         187.43 uW          30.58 uW
 SRAMs                                         773.40 uW          773.40 uW
 ========  ================  ================  =================  =================
 
@@ -338,12 +345,12 @@ top, against the flat timing of the same database and SPEF at the same
 corner, and fails wherever a model is optimistic or more than 2 ps
 pessimistic, in setup or in hold. The table gives the pessimism in ps (flat
 slack less model slack) over every port, measured by ``make check-views`` on
-the final database of run 011 with its SPEF.
+the final database of run 014 (commit afa5637) with its SPEF.
 
 =========  ==========  ==========
 Corner     Setup       Hold
 =========  ==========  ==========
-SS         0.5 to 0.6  0.5 to 0.6
+SS         0.5 to 0.6  0.5
 TT         0.5         0.5
 FF         0.5         0.5
 =========  ==========  ==========

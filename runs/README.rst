@@ -22,4 +22,5 @@ Run   Purpose                         Stage           WNS     TNS       Hold    
 011   Release 1.1, clean rebuild      sign-off        +15.0   0         +2.4    0         0      11,289 um2
 012   Clock balance on routes, 1.2    sign-off        +15.0   0         +0.9    0         0      11,374 um2
 013   SRAM lead, release 1.3          sign-off        +15.0   0         +0.9    0         0      11,374 um2
+014   Reset port, lines, clock pins   sign-off        +15.0   0         +2.2    0         0      11,353 um2
 ====  ==============================  ==============  ======  ========  ======  ========  =====  ============

@@ -8,7 +8,7 @@ panel under its current budget, and applies both to the next frame with a fixed
 16-cycle pixel latency. The block has two solver lanes, six SRAMs and about
 70,000 logic cells, and it is laid out flat.
 
-![Placement by unit, run 013](doc/layout.png)
+![Placement by unit, run 014](doc/layout.png)
 
 The specification (`doc/specification.rst`) gives every number and rule of the
 function, the floorplan and the power grid. The ports and registers are in
@@ -16,61 +16,64 @@ function, the floorplan and the power grid. The ports and registers are in
 notes for chip integration in `doc/integration.rst`. `runs/` records every run
 that decided something.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit a98fd42, whose flow is that of commit 5414b80.
-Releases 1.0 (commit 3f82274), 1.1 (commit 37c2444) and 1.2 (commit
-1a8afa9) stay buildable at their commits.
+Release 1.4 is the commit that names it in this README; its figures come
+from run 014, built with the flow inputs of commit afa5637 and signed off at
+commit f81641e. Releases 1.0 (commit 3f82274), 1.1 (commit 37c2444), 1.2
+(commit 1a8afa9) and 1.3 (commit a98fd42) stay buildable at their commits.
+The experiments of run 013 (`runs/013/*.patch` and their measurement
+scripts) apply to commit 5414b80 and are not part of the build or CI.
 
-**Signed off.** One `make signoff` from a fresh clone of commit 5414b80,
-with a fresh `build/` link at 8 threads, built the block from the RTL to
-GDS and views in 4 h 15 min and exited 0: every own check passed and the
-sign-off run ended in SIGNOFF PASS (28 checks, `record` included). The run
-with `--record` then ended in SIGNOFF PASS (27 checks) and renewed
-`runs/signoff.csv`, and the run with the release bars (`--release`) ended
-in SIGNOFF PASS (28 checks). `signoff/pending` is empty.
+**Signed off.** Run 014 built the block from the RTL to GDS and views at 8
+threads in one build folder (3 h 53 min from the clock balance on, 32.6 GB
+peak); two earlier starts of it stopped at the tree stage and in the clock
+balance and were mended first (`runs/014_reset_port_trigger_lines_clock_pins.rst`).
+Every own check passed on it. The sign-off run with `--record` ended in
+SIGNOFF PASS (27 checks) and renewed `runs/signoff.csv`; `make signoff` on
+the same build at commit f81641e then reran the own checks and the whole
+sign-off, and the run with the release bars (`--release`) followed. Their
+verdicts are in the table below. `signoff/pending` is empty.
 
-Release 1.2 missed the SRAM clock lead by 0.8 ps because the repair stage
-read the registers' mean as sign-off's midpoint of early and late arrival,
-29.8 ps under the own check's late reading. The repair and recovery stages
-now read the leads as the check does (`scripts/clock_sinks.tcl`), the
-repair brings leads over 105 ps back towards 90 ps before leakage
-recovery, and every SRAM clock pin lies 91.8 to 105.1 ps ahead of the
-registers' mean at SS (limit 130). The `clk` tree is release 1.2's: 47.2 ps
-at SS and 34.8 ps at FF (limit 60), with 4,170 clock buffers and 8.5 mW of
-clock power on the workload. A single balance on global routes was built
-and measured, and it did not need fewer buffers, so it was not routed.
+Release 1.4 changes three things. The AXI port drops its readies as either
+reset is asserted, and `BVALID` and `RVALID` as `aresetn` is, so that a
+transfer cut by a short `aresetn` pulse is never answered after it. The
+solve and deadline lines are found past line 2047. Each clock port drives
+one BUFx12 at its pin, so the constraints' driving cell delays `clk` and
+`aclk` alike (5.4 ps each at SS), and the own `clock-tree` check judges the
+balance with that delay and from the pins: `aclk` lies 10.4 ps before `clk`
+at SS either way.
 
 RTL freeze: commit 1a3d908. From then on CI also runs coverage, and every RTL
 change needs a reason from a report, a review or a failing test in its commit
-message. No RTL change has been made since.
+message. The RTL changed twice since, at commits a32ef6d (AXI port and
+resets) and b840379 (trigger lines), each for tests that fail on the old RTL.
 
-Figures come from run 013 (the release run above), the sign-off run inside
-it and the own checks on the same database.
-`runs/013_release_1_3.rst` has the details.
+Figures come from run 014, the sign-off run with `--record` on it and the
+own checks on the same database.
 
 | Target (the specification's) | Measured | Source |
 |---|---|---|
 | 1 pixel per cycle, sustained | 1.0 (`FIGURE pixels_per_cycle`) | sign-off bench, `+test=workload` |
 | Pixel latency exactly 16 cycles | 16 (`FIGURE latency_cycles`) | sign-off bench, `+test=workload` |
 | Full 47 x 29 solve within 51,200 cycles | 23,296 (`FIGURE solve_cycles`) | sign-off bench, `+test=solve_full` |
-| Bench, coverage (90% lines and branches), mutants | PASS; 99.0% of lines, 97.9% of branches; 50 mutants caught, none survived | sign-off |
+| Bench, coverage (90% lines and branches), mutants | PASS; 99.0% of lines, 97.9% of branches; 49 of 50 mutants caught, one survivor (106) that no test can kill, since its term has no effect | sign-off |
 | Gate-level simulation, synthesized and final netlists | PASS, 24 of 24 runs | sign-off `gatesim` |
-| Equivalence with the synthesized netlist and the RTL | PASS, with `scan_en` at 0 (10,068 registers); PASS (2 of 31,138 compare points on 20,000 random cycles, the rest proved) | sign-off `equiv`, `rtl` |
-| `clk` 946.9 ps at SS, setup, with 5% OCV | met, +15.0 ps at SS after leakage recovery (+17.0 before) | sign-off `slack`, `mode_slack` |
-| Hold at SS and FF | met, +0.9 ps at FF and +15.6 ps at SS, in both modes | sign-off `slack`, `mode_slack` |
+| Equivalence with the synthesized netlist and the RTL | PASS, with `scan_en` at 0 (10,082 registers); PASS (8 of 31,180 compare points on 20,000 random cycles, the rest proved) | sign-off `equiv`, `rtl` |
+| `clk` 946.9 ps at SS, setup, with 5% OCV | met, +15.0 ps at SS after leakage recovery (+9.4 before) | sign-off `slack`, `mode_slack` |
+| Hold at SS and FF | met, +2.2 ps at FF and +11.1 ps at SS, in both modes | sign-off `slack`, `mode_slack` |
 | Slew, capacitance, fanout | met at SS, TT and FF | sign-off `electrical` |
 | Routing, DRC, LVS | no router marker; DRC PASS; LVS PASS | sign-off `routing`, `drc`, `lvs` |
 | Outline 2:1 at 53% starting utilization, at most 32,500 um2 | die 254.88 x 127.44 um (32,482 um2), core 246.24 x 123.12 um, 53.0% at the floorplan | `check-floorplan`, sign-off `goals` |
 | Keep-out 24 x 24 um, no cells, no M1 to M7 | PASS, nothing in it | `check-keepout` |
-| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 529,300 um | sign-off `routing` |
-| Power on the workload | 60.9 mW at TT, of which 39.9 mW SRAMs (estimate), 8.5 mW clock network and 0.81 mW leakage | sign-off `power` |
+| Signals on M1 to M7, M8 and M9 power only | routed on M2 to M7, 534,350 um | sign-off `routing` |
+| Power on the workload | 60.0 mW at TT, of which 39.9 mW SRAMs (estimate), 7.7 mW clock network and 0.81 mW leakage | sign-off `power` |
 | Static IR drop within 3% per rail | 0.58% (4.1 mV) worst rail, fed over the 23 M9 pins of each rail | sign-off `ir` |
-| SLVT at most 32%, RVT at least 35%, after leakage recovery | 1.7% SLVT, 90.3% RVT (16.2% SLVT before) | `vt-census` |
-| Leakage at TT | logic 31.5 uW (182.0 uW before recovery); SRAMs 773.4 uW (estimate from typical-only models) | `vt-census` |
-| Clock trees | `clk` registers spread 47.2 ps at SS and 34.8 ps at FF (limit 60); `aclk` 11.3 ps, its mean 7.4 ps before `clk`'s at SS (limit 30); SRAM clock pins 91.8 to 105.1 ps ahead of the registers' mean at SS and 49.3 to 62.7 ps at FF (at most 130) | `clock-tree` |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes; abstract and netlist read back clean; every port of each Liberty model 0 to 2 ps pessimistic against flat timing (0.5 ps measured), never optimistic | `make views`, `check-views` |
-| Size | 70,258 logic cells (LANES = 2), 75,382 cells in the synthesized netlist, 82,683 placed after tree and repair (`vt-census`) | sign-off `size` |
+| SLVT at most 32%, RVT at least 35%, after leakage recovery | 1.3% SLVT, 90.6% RVT (16.9% SLVT before) | `vt-census` |
+| Leakage at TT | logic 30.6 uW (187.4 uW before recovery); SRAMs 773.4 uW (estimate from typical-only models) | `vt-census` |
+| Clock trees | `clk` registers spread 35.7 ps at SS and 25.9 ps at FF (limit 60); `aclk` 11.0 ps, its mean 10.4 ps before `clk`'s at SS with the clock ports' driving cell and from the pins alike (limit 30); SRAM clock pins 81.0 to 105.6 ps ahead of the registers' mean at SS and 47.7 to 59.4 ps at FF (at most 130) | `clock-tree` |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes; abstract and netlist read back clean; every port of each Liberty model 0 to 2 ps pessimistic against flat timing (0.5 to 0.6 ps measured), never optimistic | `make views`, `check-views` |
+| Size | 70,128 logic cells (LANES = 2), 75,222 cells in the synthesized netlist, 82,207 with a logic function after tree and repair (`vt-census`) | sign-off `size` |
 | Full scan, 8 chains, clock gating | 8 chains flushed in simulation of the final netlist; 252 clock gates (248 from synthesis, 4 copies by region) | `scan-shift`, run 004, run 013 |
 
 ## Tools
@@ -115,7 +118,8 @@ for it (a planted cell and wires in the keep-out, a netlist with one scan flop
 bypassed, RTL copies with a reset removed, a database with most cells moved to
 SLVT, a rotated SRAM, buffers with no supply, an abstract whose M3
 obstruction covers the keep-out, a pin list with a port missing, Liberty
-models written without the OCV correction).
+models written without the OCV correction, and a tree balanced with the clock
+ports' driving cell but not at the pins, `tests/cases/clock_tree_bad_balance.tcl`).
 
 | Script | Make target | What it checks |
 |---|---|---|
@@ -124,7 +128,7 @@ models written without the OCV correction).
 | `scripts/check_placed.tcl` | `check-placed` | On the placed design: SDC names that match nothing, unconstrained endpoints other than unstitched scan inputs, macros placed and fixed without overlap, every supply pin on its net, `check_power_grid` on VDD and VSS |
 | `scripts/check_keepout.tcl` | `check-keepout` | No instance and no M1 to M7 shape in the 24 x 24 um north-east corner of the routed die |
 | `scripts/vt_census.tcl` | `vt-census` | Cells by Vt against SLVT at most 32% and RVT at least 35%, and leakage at TT |
-| `scripts/clock_tree.tcl` | `clock-tree` | With the functional constraints, at SS and FF: skew of the `clk` and `aclk` trees over their register clock pins, the gap between the two trees' mean arrivals, and every SRAM clock pin ahead of its registers' mean by at most 130 ps, all on late arrivals as `scripts/clock_sinks.tcl` reads them for the flow's repair and recovery too. The target reads the final SPEF; with `PARASITICS=global_routing` the script reads a global-route database's routes instead |
+| `scripts/clock_tree.tcl` | `clock-tree` | With the functional constraints, at SS and FF: skew of the `clk` and `aclk` trees over their register clock pins, the gap between the two trees' mean arrivals, with the clock ports' driving cell and again with each port's delay to its load taken off (edges aligned at the pins), and every SRAM clock pin ahead of its registers' mean by at most 130 ps, all on late arrivals as `scripts/clock_sinks.tcl` reads them for the flow's repair and recovery too. The target reads the final SPEF; with `PARASITICS=global_routing` the script reads a global-route database's routes instead |
 | `scripts/scan_shift.tcl`, `tests/scan_shift_tb.sv` | `scan-shift` | The routed netlist shifts a random pattern through all eight chains with `scan_en` high, and each `scan_out` shows it after exactly the chain length |
 | `scripts/check_views.tcl` | `check-views` | The abstract in OpenROAD: every signal pin on an edge, supply pins on M9 alone, obstructions on M1 to M7 and none in the keep-out corner; the routed netlist linked, with six SRAMs and the abstract's pins as its ports |
 | `scripts/view_ports.tcl` | `check-views` | Each Liberty model on a one-instance top in OpenSTA against flat timing in OpenROAD, per port, for setup and hold at SS, TT and FF: never optimistic and at most 2 ps pessimistic |
@@ -168,26 +172,29 @@ Closed:
   every corner in both modes.
 - Clock cells placed beside their loads, wide clock gates copied by region,
   and the tree balanced on global-route parasitics and once on the extracted
-  ones: `clk` within 47.2 ps at SS and 34.8 ps at FF after routing (limit
+  ones: `clk` within 35.7 ps at SS and 25.9 ps at FF after routing (limit
   60).
+- Each clock port drives one BUFx12 at its pin, so the constraints' driving
+  cell delays both clocks alike (5.4 ps at SS), and the `aclk` balance holds
+  for edges aligned at the pins: 10.4 ps at SS and 8.2 ps at FF (limit 30).
+- The AXI readies fall as either reset is asserted and the response valids
+  as `aresetn` is; the solve and deadline lines are found past line 2047.
+  Both are tested in `+test=resets` and `+test=tall`.
 - SRAM clock leads read one way by the repair, the recovery and the own
-  check, and corrected before recovery: 91.8 to 105.1 ps at SS (limit 130).
+  check, and corrected before recovery: 81.0 to 105.6 ps at SS (limit 130).
 - Hand-off views from the final database, each read back by its tool. The
   Liberty models carry the block's OCV and are checked per port against flat
   timing, 0 to 2 ps pessimistic.
-- One `make signoff` from a fresh clone exits 0 (run 013, 4 h 15 min at 8
-  threads, of which 2 h 13 min detailed routing).
 
 Open (none of it is a sign-off or own-check miss, so `signoff/pending` is
 empty):
 
-- The tree costs 4,170 clock buffers (2,406 of them for balance) and 8.5 mW
+- The tree costs 3,823 clock buffers (2,074 of them for balance) and 7.7 mW
   of clock power on the workload, against 2,622 and 6.3 mW in release 1.1.
-  Of the registers' mean arrival of 466 ps at SS, 143 ps are skew buffers
-  and the tree builder's delay buffers. A single balance on global routes
-  reached the skew with 692 more skew buffers, so it was not routed. Delay
-  placed higher in the tree is the next thing to try (run 013).
-- 4,196 of the 4,444 hold buffers sit on scan links between clock gates,
+  A single balance on global routes (run 013) needed more skew buffers and
+  was not routed. Delay placed higher in the tree is the next thing to try.
+- Most of the 4,419 hold buffers sit on scan links between clock gates
+  (4,196 of 4,444 in run 013, measured by `scripts/hold_buffer_causes.tcl`),
   where pessimism removal recovers little of the derate window. Stitching
   the chains again within gate groups after the tree should remove most of
   them; it needs a new route.
@@ -196,10 +203,20 @@ empty):
   iteration was not measured.
 - The recovery's fallback for a lead over 125 ps protects the lead but left
   hold at -1.7 ps at FF when tried on run 012's database. It did not act
-  in run 013.
+  in runs 013 and 014.
 - The repair stage's routing still stops on pins without access point
-  (DRT-1231) on nets that the repair never touched, and needed two attempts
-  in run 013. The retry stays.
+  (DRT-1231) on nets that the repair never touched, and needed three
+  attempts in run 014. The retry stays.
+- The interface says that a `SOLVE_START` during a debug access gets
+  SLVERR. The port serves one request at a time, so the start is judged
+  after the debug access or before it, and it gets OKAY whenever the block
+  is in bypass with no solve running; a debug access that waits behind an
+  accepted start gets SLVERR. The documents were not changed on this point.
+- Mutant 106 (`~s1_frame_start` in the line-start count) survives in
+  sign-off: the count is cleared at a frame start and no trigger line is
+  line 0, so the term has no effect.
+- `+test=tall` now runs four frames, two of them over 2,048 lines, and
+  takes about 6 s of the bench's 40 s on the RTL.
 - The line-start and frame-start rule of the stream must be confirmed with the
   display pipe (`doc/integration.rst`).
 - Every SRAM figure (timing through them, their power, leakage and the IR
