@@ -18,7 +18,7 @@ that decided something.
 
 ## Release 1.4
 
-Release 1.4 is the commit that names it in this README; its figures come
+Release 1.4 is the commit that adds this section; its figures come
 from run 014, built with the flow inputs of commit afa5637 and signed off at
 commit f81641e. Releases 1.0 (commit 3f82274), 1.1 (commit 37c2444), 1.2
 (commit 1a8afa9) and 1.3 (commit a98fd42) stay buildable at their commits.
@@ -30,10 +30,12 @@ threads in one build folder (3 h 53 min from the clock balance on, 32.6 GB
 peak); two earlier starts of it stopped at the tree stage and in the clock
 balance and were mended first (`runs/014_reset_port_trigger_lines_clock_pins.rst`).
 Every own check passed on it. The sign-off run with `--record` ended in
-SIGNOFF PASS (27 checks) and renewed `runs/signoff.csv`; `make signoff` on
-the same build at commit f81641e then reran the own checks and the whole
-sign-off, and the run with the release bars (`--release`) followed. Their
-verdicts are in the table below. `signoff/pending` is empty.
+SIGNOFF PASS (27 checks) and renewed `runs/signoff.csv`. `make signoff` on
+the same build at commit f81641e then reran every own check (all passed)
+and the whole sign-off, which ended in SIGNOFF PASS (28 checks, `record`
+included), and exited 0 after 30 min. The run with the release bars
+(`--release`) also ended in SIGNOFF PASS (28 checks). `signoff/pending` is
+empty.
 
 Release 1.4 changes three things. The AXI port drops its readies as either
 reset is asserted, and `BVALID` and `RVALID` as `aresetn` is, so that a
@@ -201,6 +203,8 @@ empty):
 - Padding beside the SRAM columns and in the pin channel cost nothing at
   placement and global routing; whether it helps the router's first
   iteration was not measured.
+- Run 014 was built in one build folder with two restarts from the stage
+  that changed, not from a fresh clone in one go.
 - The recovery's fallback for a lead over 125 ps protects the lead but left
   hold at -1.7 ps at FF when tried on run 012's database. It did not act
   in runs 013 and 014.
