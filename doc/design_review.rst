@@ -82,8 +82,9 @@ Findings
        with OKAY.
      - Serious
      - A debug access gets SLVERR unless the committed mode is bypass and no
-       solve runs. A software solve start gets SLVERR while a debug access is
-       in flight (interface, Debug windows and Software solve).
+       solve runs. The port serves a software solve start and a debug access
+       one after the other, so a debug access served after an accepted start
+       gets SLVERR (interface, Debug windows and Software solve).
      - ``+test=debug_solve``.
    * - DR-7
      - Pixels past x = 3008 landed in the padding column and dimmed the next

@@ -161,8 +161,8 @@ effect, and nothing of it acts once the port takes transfers again.
 
 SLVERR is a normal answer and software must check it. It is returned for a
 table write while the table's reader is busy, for a debug access or a
-``SOLVE_START`` outside bypass or during a solve, for a ``SOLVE_START`` during
-a debug access, and for a transfer that a ``clk`` reset cut short. An address
+``SOLVE_START`` outside bypass or during a solve, and for a transfer that a
+``clk`` reset cut short. An address
 outside the map gets DECERR.
 
 Software

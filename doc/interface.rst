@@ -154,8 +154,7 @@ Software solve
 ~~~~~~~~~~~~~~
 
 A write of 1 to ``SOLVE_START`` bit 0 is accepted with OKAY only while the
-committed mode is bypass, no solve is running and no debug access is in
-flight. The solve then starts with the current register values of size,
+committed mode is bypass and no solve is running. The solve then starts with the current register values of size,
 budget, floor, bound and relax. Otherwise the write gets SLVERR and nothing
 starts. A write with bit 0 clear does nothing and gets OKAY.
 
@@ -190,10 +189,12 @@ solve is running. Otherwise it gets SLVERR and the SRAM is not touched. A
 debug write reads the SRAM word, replaces the lane (with ``WSTRB``) and writes
 the word back. A debug access is in flight from its address handshake until its
 response is raised, whether or not the master has taken it. While a debug
-access is in flight, a software solve start gets SLVERR, and a frame start
-that would commit ``ENABLE`` from 0 to 1 keeps the block in bypass for that
-frame, so the access always completes. The same holds for a software solve in
-progress.
+access is in flight, a frame start that would commit ``ENABLE`` from 0 to 1
+keeps the block in bypass for that frame, so the access always completes. The
+same holds for a software solve in progress. The port serves a software solve
+start and a debug access one after the other, in the order in which they
+arrive, so a start is never refused because of a debug access, and a debug
+access served after an accepted start gets SLVERR.
 
 Requests that meet
 ------------------
@@ -202,7 +203,8 @@ Requests that meet
 Case                                                    Outcome
 ======================================================  ============================================
 Debug access while enabled or during a solve            SLVERR, no SRAM access
-Software solve start during a debug access              SLVERR, no solve
+Software solve start and debug access                   Served in the order of arrival; a debug
+                                                        access after an accepted start gets SLVERR
 Debug access in flight at a frame start that enables    Enable is committed at the next frame start
 Table write during active lines of an enabled frame     SLVERR, table unchanged
 Table write during a solve                              SLVERR, table unchanged

@@ -210,11 +210,6 @@ empty):
 - The repair stage's routing still stops on pins without access point
   (DRT-1231) on nets that the repair never touched, and needed three
   attempts in run 014. The retry stays.
-- The interface says that a `SOLVE_START` during a debug access gets
-  SLVERR. The port serves one request at a time, so the start is judged
-  after the debug access or before it, and it gets OKAY whenever the block
-  is in bypass with no solve running; a debug access that waits behind an
-  accepted start gets SLVERR. The documents were not changed on this point.
 - Mutant 106 (`~s1_frame_start` in the line-start count) survives in
   sign-off: the count is cleared at a frame start and no trigger line is
   line 0, so the term has no effect.
