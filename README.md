@@ -18,13 +18,14 @@ that decided something.
 
 ## Release 1.4
 
-Release 1.4 is run 014's layout, built with the flow inputs of commit
-afa5637 and signed off at commit f81641e; this README gives its figures.
-The commits after f81641e change documents and run records only, not the RTL, bench,
-constraints, flow or sign-off configuration. Releases 1.0 (commit 3f82274), 1.1 (commit 37c2444), 1.2
-(commit 1a8afa9) and 1.3 (commit a98fd42) stay buildable at their commits.
-The experiments of run 013 (`runs/013/*.patch` and their measurement
-scripts) apply to commit 5414b80 and are not part of the build or CI.
+Release 1.4 is run 014's layout, built with the flow inputs of commit afa5637
+and signed off at commit f81641e; this README gives its figures. The commits
+after f81641e change documents and run records only, not the RTL, bench,
+constraints, flow or sign-off configuration. Releases 1.0 (commit 3f82274),
+1.1 (commit 37c2444), 1.2 (commit 1a8afa9) and 1.3 (commit a98fd42) stay
+buildable at their commits. The experiments of run 013 (`runs/013/*.patch` and
+their measurement scripts) apply to commit 5414b80 and are not part of the
+build or CI.
 
 **Signed off.** Run 014 built the block from the RTL to GDS and views at 8
 threads in one build folder (3 h 53 min from the clock balance on, 32.6 GB
